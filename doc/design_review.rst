@@ -1,0 +1,137 @@
+Design review
+=============
+
+The implementation plan was reviewed before design work, from the
+requirements and the plan alone, by working concrete cases through it. A
+second review of the plan added S1 to S3. Each row gives the failing case
+found against the plan, its severity, the fix now in the specification, and
+the test or run that covers it. A cover that has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With ``pf_ready`` registered like the other inputs, a command stays
+       in the register for a cycle after acceptance and is accepted twice,
+       or ``pf_valid`` must drop every other cycle (500 per kilocycle).
+     - serious
+     - ``pf_ready`` is the one input with logic behind it and only moves
+       the two-entry command register. The buffer slot is reserved when the
+       command is loaded, and the load never depends on ``pf_ready``.
+     - Bench check that no slot is named by two outstanding accepted
+       commands; ``prefetches_per_kilocycle`` in the workload run; the
+       ``pf_ready`` path in the placed timing report.
+   * - R2
+     - A flop-only ``fill_ready`` with one fill register halves the fill
+       rate, or lets a new fill overwrite a waiting one whose slot then stays
+       pending for ever. A figure that offered both streams hid it.
+     - serious
+     - ``fill_ready`` is high when the fill register or the demand register
+       is empty. After 8 waiting cycles ``dmd_ready`` falls for one cycle.
+       A second fill entry was not taken, because the gate gives the full
+       rate.
+     - Workload phases of fills alone, demands alone and both; the bench's
+       check that every accepted fill is applied or counted as dropped;
+       the ``collide`` run bounds the fill wait under demands every cycle.
+   * - R3
+     - A precharge meets a burst: a trigger between E0 and E3 loads a slot
+       after its bank closed, a waiting command is sent after the
+       precharge, and demands seen in E1 to E3 are prefetched again.
+     - serious
+     - Events take effect at the next edge; slots, the picked line and held
+       commands of the bank stop or are withdrawn then; the E3 load checks
+       the bank and removes the lines demanded since the trigger.
+     - ``precharge`` run (precharge at E1, E2, E3 and while a command
+       waits; streaming demands behind a trigger); the pipeline model.
+   * - R4
+     - Core reset alone with prefetches in flight: a new reservation takes
+       a slot, the old fill returns into it with pre-write data, and a read
+       hits stale data.
+     - serious
+     - ``rst_n`` is the channel reset and the read-data path discards
+       outstanding reads. A fill for a slot that is not pending is dropped
+       and counted.
+     - ``core_reset`` run with an unexpected fill and the drop counter; the
+       reset rule in the line model.
+   * - R5
+     - Training overtaken: a precharge all closes 32 banks, one reopens
+       during training, and the trainer reads the new row's footprint as the
+       old row's pattern.
+     - serious
+     - Oldest close first; an activate drops a training that is queued or
+       has not yet read its footprints, and counts it; a training that has
+       read them finishes from its copy.
+     - ``reopen`` run: precharge all, reopen during training, drop counter
+       and table contents against the reference model.
+   * - R6
+     - An AHB counter read waits on the core handshake while ``rst_n``
+       alone is asserted, and ``hreadyout`` stays low for the whole reset.
+     - serious
+     - The core reset is seen in the fabric domain; core-domain registers
+       answer a two-cycle ERROR and both halves of the handshake return to
+       idle.
+     - ``core_reset`` run: AHB read during ``rst_n``, and an AHB access in
+       the first cycle after the reset ends.
+   * - R7
+     - A write invalidates way 0 at E2 while the burst reserves the same
+       way at the same edge; with the invalidation winning, the slot is
+       reused with a command outstanding and a stale fill lands valid.
+     - serious
+     - The reservation wins. A fill is written only into a pending slot.
+     - Both protocol models; ``collide`` run.
+   * - R8
+     - Pattern-table valid bits sit in SRAM with no clear, so after power-up
+       a lookup reads garbage and ``pf_valid`` goes unknown in a four-state
+       simulation.
+     - serious
+     - A 256-cycle sweep after reset writes every entry invalid; lookups
+       start no burst during it.
+     - Four-state Icarus run (not built yet); bench check that no command
+       follows a trigger in the sweep.
+   * - R9
+     - West-edge pins on M5 and M7 are vertical layers on a vertical edge,
+       so ``place_pins`` may refuse them.
+     - minor
+     - Keep M5 and M7; the pin script places the west pins through OpenDB.
+     - The floorplan check in CI (pin sides and layers).
+   * - R10
+     - The south edge holds 1,193 pins, and the fill group spans about
+       130 um, so the second stepping moves the demand pins about 130 um.
+     - minor
+     - Figures corrected; the ECO's repeaters are sized for 130 um.
+     - The ECO run's timing report on ``dmd_`` inputs (not run yet).
+   * - S1
+     - Commands can still be accepted after their row's precharge: the
+       precharge enters a register at P, so ``pf_valid`` cannot fall before
+       P+1, yet the plan had the scheduler serve only commands accepted up
+       to P. Dropped late commands leave slots pending until reset.
+     - serious
+     - The precharge is advance notice: the scheduler serves every command
+       accepted up to and including P+1. The block withdraws the rest of the
+       bank's commands at P+1 and frees their slots.
+     - ``precharge`` run (P+1 rule, no command of the bank offered after
+       P+1, withdrawn slots reusable).
+   * - S2
+     - The demand that makes the scheduler open a row arrives before the
+       activate, so it is never counted and never triggers; a later demand
+       becomes the trigger with the wrong offset.
+     - serious
+     - A four-entry early queue holds demands to rows that are not open and
+       replays them in order after the matching activate.
+     - ``early`` run: opening demand triggers with its own offset, order of
+       several early demands, overflow and precharge drop counted.
+   * - S3
+     - The core reset seen through ``reset_sync`` in the fabric domain is
+       asserted asynchronously and was used as data, so AHB flops could
+       split on the edge and give a one-cycle ERROR or a bad OKAY.
+     - serious
+     - The ``reset_sync`` output passes a ``sync_cell`` on ``hclk`` before
+       any AHB or handshake logic uses it.
+     - Structure of the ``crossings`` check (synchronizer scheme on the
+       path); ``core_reset`` run for the response.
