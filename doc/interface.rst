@@ -4,7 +4,7 @@ Fandango-PFE interface
 Fandango-PFE sits beside the scheduler of one DDR5 channel. This document gives
 everything that can be seen at its ports and registers, precisely enough to
 verify the block from it. Sizes and timing budgets are derived in the
-specification (``spec.rst``); here we state behaviour.
+specification (*Fandango-PFE specification*); here we state behaviour.
 
 Addresses arrive decoded. A bank is ``{subch, bank}`` (64 banks), a row holds
 128 lines of 64 bytes, ``line[6:5]`` is the 2 KB region and ``line[4:0]`` the
@@ -149,8 +149,13 @@ a closed bank are withdrawn, and training of a closed bank is queued.
 
 A precharge is advance notice to the block. The scheduler serves every
 prefetch command that it accepts up to and including edge P+1 for a precharge
-accepted at edge P, before it closes the row. From edge P+1 on, the block
+accepted at edge P, before it closes the row. After edge P+1 the block
 offers no command for the closed bank.
+
+The scheduler orders a prefetch read that it accepts after the edge that
+accepted a demand write to the same line after that write, so the read
+returns the written data. At the same edge either order may occur; the
+poisoning rule below covers it.
 
 Fill
 ----
@@ -351,16 +356,19 @@ Rules:
   after that.
 * The burst unit reserves a slot when it loads a command into the command
   register: the lowest invalid way of the set, else the valid way that the
-  set's replacement bit names. A pending or poisoned slot is never taken. If
-  neither way can be taken the line is dropped and counted.
-* The replacement bit of a set names the way to replace next. A demand hit
-  or a fill sets it to the other way.
+  set's replacement bit names, else the other way if it is valid. A pending
+  or poisoned slot is never taken. If neither way can be taken the line is
+  dropped and counted.
+* The replacement bit of a set names the way to replace next. A demand read
+  hit, or a fill that makes a slot valid, sets it to the other way. Nothing
+  else moves it.
 * A fill is written only into a pending slot, and the slot becomes valid. A
   fill for a poisoned slot is dropped and the slot becomes invalid. A fill for
   an invalid or valid slot is dropped and changes nothing. Both drops are
   counted. The fill's line address becomes the slot's line address; it is not
   compared with the command's.
-* A withdrawn command's slot becomes invalid.
+* A withdrawn command's slot becomes invalid at edge P+1. A withdrawal wins
+  over a write's poisoning of the same slot at the same edge.
 * A line may stand in both ways of a set, since the burst unit does not look
   the buffer up before it reserves.
 
@@ -490,8 +498,9 @@ Collisions and order
    * - AHB access to a core-domain register while the core is in reset
      - Two-cycle ERROR response.
    * - Fill or prefetch command across ``rst_n``
-     - The neighbour discards outstanding prefetch reads; a fill that still
-       arrives after reset finds its slot invalid and is dropped and counted.
+     - The neighbour discards outstanding prefetch reads and returns no fill
+       for a command accepted before the reset. A fill for a slot that is not
+       pending is dropped and counted.
 
 Reset
 -----
@@ -569,7 +578,7 @@ ignored with OKAY. ``haddr[1:0]`` is ignored.
    * - 1
      - demand read hits
    * - 2
-     - demand writes that invalidated at least one valid copy
+     - demand writes that found a valid copy of their line at E2
    * - 3
      - fills accepted
    * - 4
