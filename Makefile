@@ -1,0 +1,49 @@
+# Fandango-PFE build. Every stage writes under build/, which may be a link.
+
+BURST_SLOTS ?= 16
+NUM_THREADS ?= 8
+SIGNOFF_CORES ?= 8
+CONFIG := signoff/fandango.toml
+
+.PHONY: all bench mutants coverage early floorcheck ci signoff four_state scan_sim clean
+
+all: place
+
+include flow/flow.mk
+include model/model.mk
+
+# FUNCTION
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff_mutants
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff_coverage
+
+cases:
+	python3 model/make_cases.py --check
+
+four_state:
+	python3 tests/four_state.py
+
+# EARLY CHECKS ON THE PLACED DESIGN
+
+early: place
+	signoff run $(CONFIG) --early build/fandango/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff_early
+
+floorcheck: place
+	openroad -exit -no_init -threads $(NUM_THREADS) tests/floorplan_check.tcl
+
+ci:
+	bash .ci/run
+
+# FULL SIGN-OFF
+
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/fandango build/signoff*

@@ -1,0 +1,288 @@
+Fandango-PFE specification
+==========================
+
+Fandango-PFE is the row-region spatial prefetch engine of one DDR5-7200
+channel. It sits beside the channel's scheduler and learns, for each 2 KB
+region of a DRAM row, which 64-byte lines are demanded while the row is open.
+When the row closes the footprint is stored in a pattern table keyed by the
+region's first demanded offset and the requester's signature. When a later
+row's region is first demanded with a known key, the block asks the scheduler
+for the other lines that the pattern predicts, one per cycle, while that row
+stays open. The lines return on the fill bus into a 512-line buffer that
+answers later demands with their data.
+
+There is one instance per channel and twelve channels per processor. The core
+clock is the DRAM clock at the controller's 1:4 ratio, 900 MHz. The block is
+built flat in ASAP7, with 17 SRAM macros.
+
+What is seen at the ports and registers, and every ordering rule, is in the
+interface document (*Fandango-PFE interface*). This document gives the
+structure, the sizes, the floorplan, the clocking and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``bank_table``
+     - ``sch_`` input register, open flag and open row of each of the 64
+       banks
+   * - ``footprint_tracker``
+     - touched flags (256 flops), footprints in two ``fakeregfile_64x64``
+       (regions 0-1 and 2-3), trigger offset and signature in a third,
+       trigger detection, the early queue (4 entries)
+   * - ``trainer``
+     - close-event queue, pending flags, read-modify-write of the pattern
+       table
+   * - ``pattern_table``
+     - four ``fakeram_256x64``, one per way; sweep after reset; lookup with
+       tag compare, way select and confidence filter
+   * - ``burst_unit``
+     - ``BURST_SLOTS`` slots, one-cycle pick, reservation request, two-entry
+       command register
+   * - ``prefetch_buffer``
+     - ``dmd_`` and ``fill_`` input registers, two ``fakeram7_256x34`` (line
+       address per way), eight ``fakeram_256x128`` (way by quarter line),
+       slot state and replacement bits in flops, response registers
+   * - ``ahb_regs``
+     - AHB-Lite slave in the fabric domain, configuration and counter access
+       through a handshake crossing
+   * - ``event_counters``
+     - fourteen 32-bit counters in the core domain
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``sram_256x34``, ``sram_64x64``,
+       ``sync_cell``, ``reset_sync``
+
+Clock gates are inferred by synthesis on registers of eight bits or more with
+a common enable. Their test enables are joined to ``scan_en`` by the scan
+step.
+
+Pipeline and latency
+--------------------
+
+The buffer pipeline takes one demand or fill per cycle. Tag macros are
+accessed one edge after acceptance (E1) and data macros two edges after it
+(E2), for demands and fills alike, so a demand and a fill never meet on one
+macro port. The response leaves from the E3 and E4 registers.
+
+A trigger reads the four pattern ways at E1, compares, selects and filters
+at E2, loads a burst slot at E3, is picked at E4 and reserved into the
+command register at E5. The neighbour samples the first command at E6, which
+is the limit of 6 cycles. Reservation takes its own edge because the set
+state lookup (a 256-way select of 4 bits) does not fit in the cycle of the
+pick.
+
+.. list-table:: Latency against the limits
+   :header-rows: 1
+
+   * - Path
+     - Planned
+     - Limit
+   * - demand to ``rsp_valid``
+     - 4
+     - 4
+   * - demand to ``rsp_data_valid``
+     - 5
+     - 5
+   * - trigger to first ``pf_valid``
+     - 6
+     - 6
+
+Sizes
+-----
+
+``BURST_SLOTS`` moves the size most and is planned at 16. Each slot holds 58
+bits of state and its pick and compare logic.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 11,235.8
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,809.0
+   * - ``fakeram7_256x34``
+     - 2
+     - 8.93 x 42.0
+     - 750.1
+   * - ``fakeregfile_64x64``
+     - 3
+     - 8.36 x 28.0
+     - 702.2
+   * - total
+     - 17
+     -
+     - 15,497.2
+
+The plan estimated 5,500 um2 of standard cells. At the starting utilization
+of 52%, the core is (5,500 + 15,497) / 0.52 = 40,380 um2, a 2:1 rectangle of
+284.0 by 142.0 um. The outline is fixed at RTL freeze from the measured
+synthesis area; until then the planned outline is used.
+
+Floorplan
+---------
+
+All 17 macros stand in one row along the north edge, because every column is
+84 um tall and the south edge must stay free for its 1,193 pins. Every macro
+pin is on its left edge (M4), so each pair of columns faces its pins into a
+shared channel of 11 um (the left column mirrored, MY), and the backs of
+neighbouring pairs stand 2 um apart.
+
+West to east:
+
+#. pattern ways 0 and 1 stacked (MY), facing ways 2 and 3 stacked (R0);
+#. data pair of quarter 0 (way 0 MY, way 1 R0);
+#. data pair of quarter 1;
+#. footprint stack, three regfiles (MY), facing the tag stack, two 256x34
+   (R0);
+#. data pair of quarter 2;
+#. data pair of quarter 3.
+
+Each data pair holds both ways of one quarter line, so the way select and the
+fill fan-out of that quarter sit in its channel. The tag stack is in the
+middle, so the hit-way enables reach all eight data macros within about
+90 um.
+
+The row of macros is 184.5 um of macros, 6 channels of 11 um and 5 gaps of
+2 um, 260.5 um in all, centred in the 284 um core. The band south of the
+macros, about 58 um, holds the port registers under their pins, the control
+logic and, at the west edge, the AHB logic.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Span (um)
+   * - ``pf_``
+     - 42
+     - 10.0
+   * - ``sch_``
+     - 28
+     - 6.7
+   * - ``rsp_``
+     - 525
+     - 125.0
+   * - ``fill_``
+     - 554
+     - 131.9
+   * - ``dmd_``
+     - 44
+     - 10.5
+
+Each group takes a share of the edge in proportion to its pins, in the
+neighbour's pin order (``flow/pins``). Pins alternate between M5 and M7.
+AHB-Lite, clocks, resets and scan (124 pins) enter on the west edge, also on
+M5 and M7, placed by the project's pin script. Signals route on M1 to M7; M8
+and M9 carry only power.
+
+Clocking and modes
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+   * - ``func``
+     - ``core_clk``
+     - ``clk``
+     - 1.111 ns
+     - 35 / 8 ps
+   * - ``func``
+     - ``fabric_clk``
+     - ``hclk``
+     - 2.5 ns
+     - 75 / 8 ps
+   * - ``shift``
+     - ``shift_core_clk``
+     - ``clk``
+     - 10 ns
+     - 35 / 8 ps
+   * - ``shift``
+     - ``shift_fabric_clk``
+     - ``hclk``
+     - 10 ns
+     - 75 / 8 ps
+
+``core_clk`` and ``fabric_clk`` are asynchronous. Every crossing goes through
+a two-flop ``sync_cell`` or is data held stable under a synchronized
+four-phase handshake, and is bounded by ``set_max_delay
+-ignore_clock_latency`` with hold not checked. There are no clock groups and
+no blanket false paths. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1
+by case analysis. There is no divided or generated clock.
+
+Both resets are asynchronous at the pin and pass a ``reset_sync``, which
+asserts at once and releases on the second edge of its clock. Registers use
+the synchronized reset as a synchronous reset, so every register but the
+synchronizers' own can be a scan flop. The core reset is seen in the fabric
+domain through a ``reset_sync`` on ``hclk`` followed by a ``sync_cell``.
+
+Each scan chain holds flops of one clock domain: fifteen core chains and one
+fabric chain, stitched by location after global placement.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. Every input
+is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside (setup)
+   * - ``dmd_``, ``sch_``, ``pf_`` in and out, ``rsp_`` out
+     - 445 ps
+     - 631 ps
+   * - ``fill_`` in and out
+     - 500 ps
+     - 576 ps
+   * - ``ahb_`` in and out
+     - 1,250 ps
+     - 1,175 ps
+   * - ``dmd_`` in, second stepping
+     - 610 ps
+     - 466 ps
+   * - ``rsp_`` out, second stepping
+     - 555 ps
+     - 521 ps
+
+Inside the block the two paths that set the clock are the pattern lookup and
+the burst pick. The lookup starts at the macro output (218 ps, 240 ps with its
+10% derate) and has about 780 ps for the tag compare, the way select, the
+confidence filter and the wire to its register. The pick is a loop from the
+slot masks through a round-robin select back to the masks, with each slot's
+lowest line kept ready in a register. ``pf_ready`` arrives 445 ps into the
+cycle and only moves the command register.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 meshes. Macro
+power pins (M4) are reached by M5 straps over each macro. The IR budget is 2%
+of the supply on each rail.
+
+Verification
+------------
+
+The line protocol of the buffer and its E0 to E2 pipeline are model-checked
+in Murphi (*Fandango-PFE protocol models*). A Python reference model gives
+expected prefetch sets and counters for the training cases. The self-checking
+bench is written from the interface document; its runs are listed in the
+README.

@@ -1,0 +1,71 @@
+# DESIGN
+DESIGN        ?= fandango
+RTL_FILELIST  ?= rtl/files.f
+BURST_SLOTS   ?= 16
+BUILD_DIR     ?= build/fandango
+NUM_THREADS   ?= 8
+
+# KIT
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       := $(PLATFORM_DIR)/lef
+TECH_LEF      := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SITE          := asap7sc7p5t
+
+# The first flavour gives the flops, ties and clock gates. SLVT is loaded for repair only.
+VT_FLAVOURS   ?= L R SL
+REPAIR_VT     ?= SL
+MACROS        := fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
+
+vt_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS    := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+SLOW_LIBS     := $(call vt_libs,SS,$(VT_FLAVOURS)) $(MACRO_LIBS)
+FAST_LIBS     := $(call vt_libs,FF,$(VT_FLAVOURS)) $(MACRO_LIBS)
+CELL_LEFS     := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# SYNTHESIS
+MAIN_VT       := $(word 1,$(VT_FLAVOURS))
+SYNTH_LIBS    := $(call vt_libs,SS,$(MAIN_VT))
+SYNTH_ARGS    ?= -noabc
+ADDER_MAP     ?=
+SYNTH_PERIOD  ?= 1111
+CLOCK_GATE    ?= ICGx1_ASAP7_75t_$(MAIN_VT)
+CLOCK_GATE_MIN_BITS ?= 8
+DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# FLOORPLAN
+# The core is 526 rows by 5260 sites. The die keeps the 2:1 shape around it.
+CORE_WIDTH    ?= 284.04
+CORE_HEIGHT   ?= 142.02
+CORE_MARGIN   ?= 1.08
+MACRO_CHANNEL ?= 11.0
+MACRO_BACK_GAP ?= 2.0
+PIN_STEPPING  ?= 1
+TAP_CELL      ?= TAPCELL_ASAP7_75t_R
+TAP_DISTANCE  ?= 25
+MACRO_HALO    ?= 2.0
+
+# SCAN
+SCAN_CHAINS   ?= 16
+SCAN_FABRIC_CHAINS ?= 1
+SCAN_SYNC_FIRST ?= sync[^.]*[.]stage1\b
+
+# PLACEMENT
+PLACE_DENSITY ?= 0.62
+TIMING_DRIVEN ?= 1
+ROUTABILITY_DRIVEN ?= 1
+SETUP_MARGIN  ?= 0
+HOLD_MARGIN   ?= 10
+SLVT_MAX_PCT  ?= 25
+
+# ROUTING
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+MIN_CLOCK_LAYER   ?= M4

@@ -1,0 +1,98 @@
+include flow/config.mk
+
+PYTHON     ?= python3
+YOSYS      ?= yosys
+OPENROAD   ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+STAMPS     := $(BUILD_DIR)/stamps
+LOGS       := $(BUILD_DIR)/logs
+REPORTS    := $(BUILD_DIR)/reports
+TIME        = /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(LOGS)/$(1).time
+OPENROAD_TCL = $(call TIME,$(1)) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(LOGS)/$(1).log
+OPENROAD_PY  = $(call TIME,$(1)) $(OPENROAD) -python -no_splash -exit -threads $(NUM_THREADS) -log $(LOGS)/$(1).log
+STAMP       = $(PYTHON) flow/stamp.py $@
+
+export DESIGN BUILD_DIR RTL_FILELIST BURST_SLOTS NUM_THREADS PLATFORM_DIR SITE TECH_LEF
+export CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS SYNTH_LIBS MAIN_VT REPAIR_VT
+export SYNTH_ARGS ADDER_MAP SYNTH_PERIOD CLOCK_GATE CLOCK_GATE_MIN_BITS DONT_USE
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_CHANNEL MACRO_BACK_GAP MACRO_HALO PIN_STEPPING
+export TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FABRIC_CHAINS SCAN_SYNC_FIRST
+export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN HOLD_MARGIN SLVT_MAX_PCT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+PIN_FILES  := flow/pins/south_stepping1.txt flow/pins/south_stepping2.txt flow/pins/west.txt
+COMMON_TCL := flow/common.tcl
+
+.PHONY: synth floorplan place groute FORCE
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+groute: $(BUILD_DIR)/3_groute.odb
+
+# STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so that a fresh checkout reruns nothing.
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) --files flow/flow.mk flow/synth.tcl $(SYNTH_LIBS) $(MACRO_LIBS) --filelist $(RTL_FILELIST) \
+	  --set DESIGN=$(DESIGN) BURST_SLOTS=$(BURST_SLOTS) "SYNTH_ARGS=$(SYNTH_ARGS)" ADDER_MAP=$(ADDER_MAP) \
+	  SYNTH_PERIOD=$(SYNTH_PERIOD) CLOCK_GATE=$(CLOCK_GATE) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	  "DONT_USE=$(DONT_USE)"
+
+$(STAMPS)/floorplan.sha: FORCE $(BUILD_DIR)/1_synth.v
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/floorplan.tcl flow/macros.py flow/pins.py flow/pdn.tcl \
+	  flow/scan_swap.py flow/floorplan_check.tcl $(FUNC_SDC) $(PIN_FILES) $(BUILD_DIR)/1_synth.v \
+	  --set "VT_FLAVOURS=$(VT_FLAVOURS)" CORE_WIDTH=$(CORE_WIDTH) \
+	  CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) MACRO_CHANNEL=$(MACRO_CHANNEL) \
+	  MACRO_BACK_GAP=$(MACRO_BACK_GAP) MACRO_HALO=$(MACRO_HALO) PIN_STEPPING=$(PIN_STEPPING) \
+	  TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE)
+
+$(STAMPS)/place.sha: FORCE $(BUILD_DIR)/2_floorplan.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/global_place.tcl flow/scan_stitch.py flow/place.tcl \
+	  $(FUNC_SDC) $(BUILD_DIR)/2_floorplan.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_FABRIC_CHAINS=$(SCAN_FABRIC_CHAINS) \
+	  "SCAN_SYNC_FIRST=$(SCAN_SYNC_FIRST)" PLACE_DENSITY=$(PLACE_DENSITY) TIMING_DRIVEN=$(TIMING_DRIVEN) \
+	  ROUTABILITY_DRIVEN=$(ROUTABILITY_DRIVEN) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT)
+
+$(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/3_place.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/groute.tcl flow/picture.py $(FUNC_SDC) \
+	  $(BUILD_DIR)/3_place.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+# SYNTHESIS
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call TIME,1_synth) $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+# FLOORPLAN
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call OPENROAD_TCL,2_1_init) flow/floorplan.tcl
+	$(call OPENROAD_PY,2_2_macros) flow/macros.py $(BUILD_DIR)/2_1_init.odb $(BUILD_DIR)/2_2_macros.odb
+	$(call OPENROAD_PY,2_3_pins) flow/pins.py $(BUILD_DIR)/2_2_macros.odb $(BUILD_DIR)/2_3_pins.odb \
+	  flow/pins/south_stepping$(PIN_STEPPING).txt flow/pins/west.txt
+	$(call OPENROAD_PY,2_4_scan_swap) flow/scan_swap.py $(BUILD_DIR)/2_3_pins.odb $(BUILD_DIR)/2_4_scan.odb
+	$(call OPENROAD_TCL,2_5_pdn) flow/pdn.tcl
+	$(call OPENROAD_TCL,2_6_check) flow/floorplan_check.tcl
+
+# PLACEMENT
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call OPENROAD_TCL,3_1_global_place) flow/global_place.tcl
+	$(call OPENROAD_PY,3_2_scan_stitch) flow/scan_stitch.py $(BUILD_DIR)/3_1_global_place.odb \
+	  $(BUILD_DIR)/3_2_scan.odb $(REPORTS)/scan_chains.txt
+	$(call OPENROAD_TCL,3_3_place) flow/place.tcl
+
+# GLOBAL ROUTE
+$(BUILD_DIR)/3_groute.odb: $(STAMPS)/groute.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call OPENROAD_TCL,3_4_groute) flow/groute.tcl
+	$(call TIME,3_5_picture) $(KLAYOUT_PYTHON) flow/picture.py $(BUILD_DIR)/3_groute.boxes $(REPORTS)/3_groute.png \
+	  > $(LOGS)/3_5_picture.log 2>&1

@@ -1,0 +1,42 @@
+source flow/common.tcl
+load_stage $build/3_place.odb
+set_routing
+
+# Congestion is judged here, on the placed design, rather than in detailed routing.
+tee -file $reports/groute_overflow.txt -quiet {
+  global_route -verbose -congestion_report_file $reports/groute_congestion.rpt
+}
+estimate_parasitics -global_routing
+
+# REPORTS
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/groute_hold.rpt
+report_tns > $reports/groute_timing.txt
+report_wns >> $reports/groute_timing.txt
+report_worst_slack -max >> $reports/groute_timing.txt
+report_worst_slack -min >> $reports/groute_timing.txt
+tee -file $reports/groute_area.txt -quiet {report_design_area}
+report_vt_mix $reports/groute_vt.txt
+check_constrained groute
+
+write_db $build/3_groute.odb
+
+# Outline, cells and pins as plain boxes for the layout picture
+set block [ord::get_db_block]
+set out [open $build/3_groute.boxes w]
+puts $out "die [[$block getDieArea] ll] [[$block getDieArea] ur]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kind [expr {[$master isBlock] ? "macro" : ([string match TAPCELL* [$master getName]] ? "tap" : "cell")}]
+  set box [$inst getBBox]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$bterm getSigType] eq "SIGNAL"} { puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
+  }
+}
+close $out

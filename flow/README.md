@@ -1,0 +1,114 @@
+# Implementation flow
+
+The flow takes the RTL of `fandango` through Yosys and OpenROAD on the installed ASAP7 platform, up to global
+routing. The top Makefile includes `flow/flow.mk`, and every stage is run from the repository root:
+
+    make synth floorplan place groute NUM_THREADS=8
+
+Each stage reads the database of the one before and writes its own under `build/fandango/`.
+
+| Target | Output | Steps |
+|---|---|---|
+| `synth` | `1_synth.v` | Yosys: read_slang, flat synthesis, clock gates, flop mapping, ABC |
+| `floorplan` | `2_floorplan.odb` | outline and tracks, macro row, pins, scan flops, taps, power grid, checks |
+| `place` | `3_place.odb` | global placement, scan stitching, port buffers, repair, detailed placement |
+| `groute` | `3_groute.odb` | global routing, timing at global-route parasitics, layout picture |
+
+The intermediate databases (`2_1_init.odb` to `2_5_pdn.odb`, `3_1_global_place.odb`, `3_2_scan.odb`) are kept
+for debugging. Logs and the run time and peak memory of every step are in `logs/`, reports in `reports/`.
+
+## Reruns
+
+A stage is redone when the content of its inputs changes, not their dates. `flow/stamp.py` hashes the scripts,
+the previous stage's output, the files of `rtl/files.f` and the stage's settings, and rewrites
+`build/fandango/stamps/STAGE.sha` only when that hash changes. A fresh checkout over an existing build
+therefore reruns nothing.
+
+## Settings
+
+All settings are in `flow/config.mk`, grouped by stage, and any of them can be given on make's command line.
+`NUM_THREADS` goes to every OpenROAD step, and results repeat exactly only with the same value.
+
+The core is 284.04 by 142.02 um (5,260 sites by 526 rows), the planned 284 by 142 um snapped to the site and
+row grid. The die keeps the 2:1 shape, with a margin of 1.08 um above and below the core and 2.16 um at the
+sides. `CORE_WIDTH` and `CORE_HEIGHT` are the only place where the outline is set.
+
+## Floorplan
+
+`flow/macros.py` finds the 17 macros by master and by a pattern on the instance name, and places them in one
+row along the north edge of the core, in facing pairs around 11 um pin channels, with 2 um between the backs
+of the pairs. The row is centred in x. Every macro is placed so that its M4 pins sit on M4 tracks in y and M5
+tracks in x, which puts the top edges 12 nm under the core's top edge (less than one M4 pitch). The 2 um gaps
+get hard placement blockages and the pin channels soft ones, so that global placement keeps logic out of the
+channels while buffers can still go there.
+
+`flow/pins.py` places the pins from the data files in `flow/pins/`, one port bit a line. A comment line of one
+word starts a group. Each group gets a share of its edge in proportion to its pins, the pins are spread evenly
+over it, and they alternate between M5 and M7. `PIN_STEPPING` selects `south_stepping1.txt` or
+`south_stepping2.txt`. `place_pins` refuses vertical layers on the west edge (PPL-0045), so the script draws
+those pins itself on the first M5 or M7 track, centred on a track of the horizontal layer below.
+
+## Power grid
+
+| Layer | Use | Width (um) | Pitch (um) |
+|---|---|---|---|
+| M1, M2 | rails | 0.018 | 0.54 |
+| M5 | straps, and over each macro | 0.12 | 10.8 (5.4 over macros) |
+| M6 | straps | 0.288 | 10.8 |
+| M8 | mesh, midway between the M6 straps | 0.288 | 10.8 |
+| M9 | mesh, block pins | 1.6 | 10.8 |
+
+M7 carries no supply wire. M5 reaches M8 by via stacks where they cross, so M7 holds only the small landing
+pads of those stacks. The macros' M4 supply pins are reached by the M5 straps over each macro.
+
+We size the grid for a drop of 2% of 0.70 V (14 mV) on each rail at 80 mW, taken as a uniform 3.4 uA/um2
+(the macros' density, 37 mW on 15,497 um2, which is above the cells'). Sheet resistances are the platform's RC
+values at minimum width, and each via cut is taken at the platform's value (11.8 ohm for V4 and V5, 8.2 ohm
+for V6 and V7, 6.3 ohm for V8).
+
+| Part | Model | Drop (mV) |
+|---|---|---|
+| M1 and M2 rails | 0.54 um of rows a rail, 27.9 ohm/um, fed every 10.8 um | 0.8 |
+| stacks from M2 to M5 | 20 uA a crossing, about 20 ohm | 0.4 |
+| M5 straps | 3.9 ohm/um, fed every 10.8 um | 2.1 |
+| stacks from M5 to M8 | 0.40 mA a stack, three cuts a layer | 3.7 |
+| M8 mesh | 1.2 ohm/um, fed every 10.8 um | 0.6 |
+| M8 to M9 vias | 28 cuts a crossing | 0.1 |
+| total | | 7.7 (1.1%) |
+
+The M9 straps are the block pins, so the feed is taken as ideal there. The via stacks from M5 to M8 are the
+largest term and the first to widen if the budget tightens.
+
+## Scan
+
+`flow/scan_swap.py` runs after the floorplan. It swaps every DFFHQN flop for the SDFH flop of the same drive
+and flavour, and joins the SE pins of the scan flops and of every clock gate to `scan_en`. Both flops have
+only QN with the same polarity from D, so the chains invert at every stage. Flops with an asynchronous reset
+(the reset synchronizers) have no scan twin and stay out.
+
+`flow/scan_stitch.py` runs after global placement. It finds each flop's domain by tracing its clock pin back
+through clock gates and buffers to `clk` or `hclk`. The core flops are split into 15 chains and the fabric
+flops form chain 15, each chain a band of rows that runs east and back west, so that both ends lie near the
+scan pins on the west edge. A chain never ends on a flop matching `SCAN_SYNC_FIRST` (a synchronizer's first
+stage). The order is written to `reports/scan_chains.txt`.
+
+## Timing
+
+Both corners are loaded in every OpenROAD step: the slow one (SS, LVT, RVT and SLVT) for setup and the fast
+one (FF) for hold, each with the macros' typical Liberty. The flow reads `constraints/func.sdc` and then frees
+`scan_en`, so that hold is repaired on the shift paths as well. Reports are written with `scan_en` held at 0
+again, as the SDC has it. SLVT cells are allowed in `repair_timing` only, and a stage fails when they pass
+`SLVT_MAX_PCT` (25%) of the cells. The platform gives M8 and M9 no resistance, so the flow sets them to 8.4e-3
+and 8.9e-3, and clock wires are estimated on M5.
+
+Signal routing is M2 to M7, clocks M4 to M7, with the platform's layer adjustment of 0.25.
+
+## Checks that stop a stage
+
+- a constraint that reads with any warning (a name that matches nothing, for example);
+- an unconstrained endpoint, an unclocked register, a combinational loop or a register with several clocks
+  (`check_setup`), except open scan inputs before stitching;
+- a macro outside the core, off the manufacturing grid or overlapping another;
+- a supply shape or instance not connected to its grid (`check_power_grid` on VDD and VSS);
+- an illegal placement (`check_placement`), once cells are placed;
+- a missing pin, a port in no pin file, or a macro that the patterns do not find exactly once.
