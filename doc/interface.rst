@@ -49,8 +49,8 @@ Clocks and resets
      - Scan chain outputs. Held at 0 in functional mode before scan insertion.
 
 Every transfer interface is valid/ready: a transfer happens at a rising edge
-of ``clk`` where both are 1. Every input is registered at the pin, except
-``pf_ready``. Every output comes from a register through at most one gate, and
+of ``clk`` where both are 1. Every input of the core interfaces is
+registered at the pin, except ``pf_ready``. Every output comes from a register through at most one gate, and
 no output depends on an input in the same cycle.
 
 Demand request
@@ -141,7 +141,12 @@ Activate and precharge stream
      - Row opened (activate only)
 
 ``sch_ready`` is 0 while the core domain is in reset and while the trainer's
-queue of close events has fewer than two free entries; it is otherwise 1.
+queue of close events (eight entries) has fewer than three free entries; it is
+otherwise 1. A precharge of one bank or of a whole subchannel takes one
+entry, and only a precharge that closes an open bank takes one.
+
+An activate of a bank that is already open replaces its row and clears its
+touched flags; nothing is trained.
 
 Every effect of an event accepted at edge P takes place at edge P+1: the bank
 table opens or closes the bank, burst slots of a closed bank stop, commands of
@@ -367,8 +372,9 @@ Rules:
   an invalid or valid slot is dropped and changes nothing. Both drops are
   counted. The fill's line address becomes the slot's line address; it is not
   compared with the command's.
-* A withdrawn command's slot becomes invalid at edge P+1. A withdrawal wins
-  over a write's poisoning of the same slot at the same edge.
+* A withdrawn command's slot becomes invalid at edge P+2, one edge after the
+  command leaves the command register. A withdrawal wins over a write's
+  poisoning of the same slot at the same edge.
 * A line may stand in both ways of a set, since the burst unit does not look
   the buffer up before it reserves.
 
@@ -399,9 +405,13 @@ is kept.
 * An activate of bank B with row R, accepted at edge A, makes the entries for
   (B, R) ready at edge A+1 and drops the entries for B with another row.
 * Ready entries are replayed one per cycle, oldest first, as if they were
-  demands arriving then, in a cycle where no demand needs the footprints. When
-  the oldest ready entry has waited 4 cycles, ``dmd_ready`` falls for one cycle.
-* A precharge of B drops B's entries that have not been replayed.
+  demands arriving then, in a cycle where the demand register is empty. When
+  the oldest ready entry has waited 4 cycles, ``dmd_ready`` falls for one
+  cycle, which gives it such a cycle.
+* A precharge of B drops B's ready entries, which belong to the row that
+  closes. Entries that wait for another row stay, so a demand that misses the
+  open row still triggers once the scheduler has closed that row and opened
+  its own.
 * A demand that finds the queue full is not tracked.
 * Dropped entries and untracked demands are counted (early demands dropped).
 
@@ -520,6 +530,60 @@ access in progress is abandoned. ``ahb_hreadyout`` is 1 during the reset.
 
 AHB-Lite registers
 ------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Transfer size; only 2 (word) is legal
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - This slave's transfer complete
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 1 for ERROR
+
+An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1. The slave decodes the address phase into registers,
+so every AHB output comes from a register. Unlike the other interfaces, the
+AHB inputs pass decode logic before their first register; the 1.25 ns budget
+leaves room for it.
 
 The slave answers with zero wait states from fabric registers and with wait
 states while a core-domain register is read or written through the clock

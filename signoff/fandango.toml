@@ -35,6 +35,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS NOT IN THE SPECIFICATION'S BUDGETS
+# Scan ports carry no functional data; the tester's budget is 40% of the shift period. In func they keep the
+# budget of their chain's clock so that nothing is left unconstrained.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # SCAN
 
 [[inserted]]
