@@ -63,7 +63,8 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=collide"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/fandango_model.py",
