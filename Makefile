@@ -5,12 +5,13 @@ NUM_THREADS ?= 8
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/fandango.toml
 
-.PHONY: all bench mutants coverage early floorcheck ci signoff four_state scan_sim clean
+.PHONY: all bench mutants coverage cases early check ci signoff four_state clean
 
 all: place
 
 include flow/flow.mk
 include model/model.mk
+-include tests/checks.mk
 
 # FUNCTION
 
@@ -34,8 +35,8 @@ four_state:
 early: place
 	signoff run $(CONFIG) --early build/fandango/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff_early
 
-floorcheck: place
-	openroad -exit -no_init -threads $(NUM_THREADS) tests/floorplan_check.tcl
+check:
+	python3 tests/run_checks.py
 
 ci:
 	bash .ci/run

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row a run that decided something. Setup figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, hold at the fast corner; before the
+clock tree the clocks are ideal. Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - r01a
+     - placement (ABC mapping)
+     - -173.6
+     - -6.74
+     - +9.4
+     - not run
+     - not run
+     - n/a
+     - 53,327
+     - r01_synthesis_mapping
+   * - r01b
+     - global route (``-noabc``)
+     - -43.3
+     - -8.72
+     - +8.0
+     - 0
+     - not run
+     - 22,178
+     - 51,628
+     - r01_synthesis_mapping
+   * - r02
+     - global route
+     - -34.4
+     - -6.31
+     - +9.5
+     - 0
+     - not run
+     - 22,133
+     - 51,172
+     - r02_trigger_paths
