@@ -1,6 +1,6 @@
 # Fandango-PFE build. Every stage writes under build/, which may be a link.
 
-BURST_SLOTS ?= 16
+BURST_SLOTS ?= 24
 NUM_THREADS ?= 8
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/fandango.toml

@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=collide"
+      "+test=collide",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -99,8 +99,9 @@ Demand request
 ``dmd_ready`` is 1 except in these cycles:
 
 * while the core domain is in reset;
-* for one cycle after a fill has waited 8 cycles in the fill register (so that
-  the fill goes);
+* for one cycle after a fill has waited 8 cycles in the fill register behind
+  demands, so that the fill goes; a fill enters the pipeline at most 10 edges
+  after it is accepted;
 * for one cycle after a held early demand has waited 4 cycles to be replayed
   (see Footprints and triggers).
 
@@ -451,6 +452,7 @@ lookup needs:
 * The written way gets rank 0; ways whose rank was below its old rank move
   down by one.
 
+A close of a bank with no touched region is queued too and trains nothing.
 An activate of a bank whose training is queued, or has started but has not
 yet read the bank's footprints, drops that training and counts it, so a
 reopened row is never trained as the old one. A training that has read the
@@ -491,8 +493,14 @@ Collisions and order
    * - Reservation and write invalidation of one way at one edge
      - The reservation wins: the slot becomes pending and is not poisoned,
        because its command reaches the scheduler after the write.
-   * - Trigger and a precharge of its bank between E0 and E3
+   * - Trigger and a precharge of its bank accepted at E0, E1 or E2
      - No burst starts.
+   * - Trigger and a precharge of its bank accepted at E3
+     - The burst slot is loaded (counted as a burst started) and stops at E4
+       before its first line is picked.
+   * - Demand to a line of a running burst
+     - Its line is removed from the burst two edges after the demand is
+       accepted; a line picked before then is still sent.
    * - Command waiting on ``pf_ready`` and a precharge of its bank at P
      - Accepted at or before P+1, it is served; otherwise it is withdrawn
        after P+1 and its slot becomes invalid.
@@ -521,8 +529,10 @@ queue empty, configuration to its reset values and counters to zero. The
 pattern table is swept after reset ends. While ``rst_n`` is asserted the ready
 and valid outputs of the core interfaces are 0, so no transfer is accepted
 and none is offered. AHB accesses to core-domain registers answer ERROR from
-the fabric side while the core is seen in reset, and for four ``hclk`` cycles
-after it ends; fabric registers work throughout.
+the fabric side while the core is seen in reset: from at most two ``hclk``
+edges after ``rst_n`` falls until four ``hclk`` edges after it rises (two for
+the reset synchronizer, two for the ``sync_cell``). Fabric registers work
+throughout.
 
 ``hresetn`` alone resets the AHB slave and its half of the register handshake.
 The core domain keeps its configuration and counters and goes on working. An
@@ -618,7 +628,7 @@ ignored with OKAY. ``haddr[1:0]`` is ignored.
      - RW
      - 0x0000_0011
      - Bit 0 ``enable``: triggers may start bursts. Bits 6:4 ``conf_min``:
-       least confidence that bursts
+       least confidence that bursts. Other bits read 0
    * - 0x00C
      - ``SWEEP``
      - core

@@ -1,7 +1,7 @@
 // Burst slots, the one-line-per-cycle pick and the prefetch command register.
 
 module burst_unit #(
-  parameter int BURST_SLOTS = 16
+  parameter int BURST_SLOTS = 24
 ) (
   input  logic              clk,
   input  logic              reset_n,

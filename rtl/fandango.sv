@@ -1,7 +1,7 @@
 // Row-region spatial prefetch engine of one DDR5 channel.
 
 module fandango #(
-  parameter int BURST_SLOTS = 16
+  parameter int BURST_SLOTS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -129,6 +129,7 @@ module fandango #(
   logic [9:0]   demand_req_id;
   logic         demand_write;
   logic         demand_hold;
+  logic         lookup_claim;
   logic         lookup_valid;
   logic [7:0]   lookup_index;
   logic [7:0]   lookup_tag;
@@ -167,6 +168,7 @@ module fandango #(
     .event_row            (event_row),
     .bank_open            (bank_open),
     .bank_row             (bank_row),
+    .lookup_claim         (lookup_claim),
     .lookup_valid         (lookup_valid),
     .lookup_index         (lookup_index),
     .lookup_tag           (lookup_tag),
@@ -242,6 +244,7 @@ module fandango #(
     .ctrl_enable      (ctrl_enable),
     .ctrl_conf_min    (ctrl_conf_min),
     .sweep_busy       (sweep_busy),
+    .lookup_claim     (lookup_claim),
     .lookup_valid     (lookup_valid),
     .lookup_index     (lookup_index),
     .lookup_tag       (lookup_tag),
