@@ -82,11 +82,13 @@ module four_state_tb;
 
   integer unknown_cycles = 0;
   integer checked_cycles = 0;
+  integer prefetch_cycles = 0;
   logic checking = 1'b0;
 
   always @(posedge clk) begin
     if (checking) begin
       checked_cycles = checked_cycles + 1;
+      if (pf_valid === 1'b1) prefetch_cycles = prefetch_cycles + 1;
       if ((^control) === 1'bx) begin
         unknown_cycles = unknown_cycles + 1;
         if (unknown_cycles <= 5) $display("UNKNOWN control outputs %b at %t", control, $time);
@@ -136,20 +138,24 @@ module four_state_tb;
     // Let the pattern table sweep end, then open a row, demand, close and
     // reopen it so that lookups, training and a burst all run.
     repeat (300) @(posedge clk);
-    for (cycle = 0; cycle < 2; cycle = cycle + 1) begin
+    // The pattern is trained on the first close, so later rounds burst.
+    for (cycle = 0; cycle < 4; cycle = cycle + 1) begin
       @(negedge clk) sch_valid = 1'b1;
       sch_op = 2'd0;
       @(negedge clk) sch_valid = 1'b0;
       dmd_valid = 1'b1;
       dmd_line = 7'd4;
-      @(negedge clk) dmd_line = 7'd6;
-      @(negedge clk) dmd_line = 7'd9;
+      if (cycle == 0) begin
+        @(negedge clk) dmd_line = 7'd6;
+        @(negedge clk) dmd_line = 7'd9;
+        @(negedge clk) dmd_line = 7'd12;
+      end
       @(negedge clk) dmd_valid = 1'b0;
       repeat (10) @(negedge clk);
       sch_valid = 1'b1;
       sch_op = 2'd1;
       @(negedge clk) sch_valid = 1'b0;
-      repeat (40) @(negedge clk);
+      repeat (100) @(negedge clk);
     end
 
     @(negedge hclk) ahb_hsel = 1'b1;
@@ -159,10 +165,11 @@ module four_state_tb;
     ahb_htrans = 2'b00;
     repeat (40) @(posedge clk);
 
-    if (unknown_cycles == 0 && checked_cycles > 0)
-      $display("FOUR-STATE PASS: no control output unknown in %0d cycles after reset", checked_cycles);
+    // A run that never bursts would leave the prefetch path unchecked.
+    if (unknown_cycles == 0 && checked_cycles > 0 && prefetch_cycles > 0)
+      $display("FOUR-STATE PASS: no control output unknown in %0d cycles after reset, %0d with a prefetch command", checked_cycles, prefetch_cycles);
     else
-      $display("FOUR-STATE FAIL: control outputs unknown in %0d of %0d cycles", unknown_cycles, checked_cycles);
+      $display("FOUR-STATE FAIL: control outputs unknown in %0d of %0d cycles, %0d with a prefetch command", unknown_cycles, checked_cycles, prefetch_cycles);
     $finish;
   end
 
