@@ -21,6 +21,7 @@ module footprint_tracker (
   input  logic [63:0]       bank_open,
   input  logic [63:0][17:0] bank_row,
 
+  output logic              lookup_claim,
   output logic              lookup_valid,
   output logic [7:0]        lookup_index,
   output logic [7:0]        lookup_tag,
@@ -150,49 +151,17 @@ module footprint_tracker (
   // region, which takes the 256-way select off the replay path.
   logic replay_candidate;
   logic replay_touched;
+  logic replay_trigger;
 
   assign replay_candidate = |(head_select & ~entry_drop);
   assign replay_touched = head_touched & !(event_activate & (event_bank_id == replay_bank));
-
-  // REGISTER FILE WORDS
-  // A trigger rewrites the whole region field with its one offset, so the
-  // footprint of an older row never needs clearing. Later demands set one bit.
-  function automatic logic [63:0] footprint_mask(input logic half, input logic [4:0] offset, input logic trigger);
-    logic [31:0] field;
-    field = trigger ? 32'hffff_ffff : (32'd1 << offset);
-    footprint_mask = half ? {field, 32'd0} : {32'd0, field};
-  endfunction
-
-  function automatic logic [63:0] footprint_data(input logic [4:0] offset);
-    footprint_data = {2{32'd1 << offset}};
-  endfunction
-
-  function automatic logic [63:0] signature_mask(input logic [1:0] region);
-    signature_mask = 64'hffff << (16 * region);
-  endfunction
-
-  function automatic logic [7:0] pattern_index(input logic [4:0] offset, input logic [10:0] signature);
-    pattern_index = signature[7:0] ^ {offset, signature[10:8]};
-  endfunction
-
-  logic        demand_trigger;
-  logic [63:0] demand_footprint_mask;
-  logic [63:0] demand_signature_mask;
-  logic        replay_trigger;
-  logic [63:0] replay_footprint_mask;
-  logic [63:0] replay_signature_mask;
-
-  assign demand_trigger = !demand_touched;
-  assign demand_footprint_mask = footprint_mask(demand_line[5], demand_line[4:0], demand_trigger);
-  assign demand_signature_mask = signature_mask(demand_line[6:5]);
   assign replay_trigger = replay_candidate & !replay_touched;
-  assign replay_footprint_mask = footprint_mask(replay_line[5], replay_line[4:0], !replay_touched);
-  assign replay_signature_mask = signature_mask(replay_line[6:5]);
 
   // APPLY A DEMAND OR A REPLAY
   // The oldest ready entry is replayed only when the demand register is empty,
-  // so the valid flop selects between the two candidates and demand_applies,
-  // which arrives last, gates only the enables.
+  // so the valid flop selects between the two candidates. demand_applies
+  // arrives last and only reaches registers.
+  logic        demand_trigger;
   logic        demand_applies;
   logic        replay_go;
   logic        apply;
@@ -200,7 +169,9 @@ module footprint_tracker (
   logic [5:0]  apply_bank;
   logic [17:0] apply_row;
   logic [6:0]  apply_line;
+  logic [10:0] apply_signature;
 
+  assign demand_trigger = !demand_touched;
   assign demand_applies = demand_valid & demand_on_row & !(|entry_demand_bank);
   assign replay_go = replay_candidate & !demand_valid;
   assign apply = demand_applies | replay_go;
@@ -208,11 +179,39 @@ module footprint_tracker (
   assign apply_bank = demand_valid ? demand_bank_id : replay_bank;
   assign apply_row = demand_valid ? demand_row : replay_row;
   assign apply_line = demand_valid ? demand_line : replay_line;
+  assign apply_signature = demand_valid ? demand_signature : replay_signature;
 
   // PATTERN LOOKUP
+  function automatic logic [7:0] pattern_index(input logic [4:0] offset, input logic [10:0] signature);
+    pattern_index = signature[7:0] ^ {offset, signature[10:8]};
+  endfunction
+
+  // The pattern table port is claimed without the row compare, which comes too
+  // late for the macro address. The claim covers every trigger. It is also
+  // raised for a demand to an open bank on another row, and when an event in
+  // the same cycle closes the bank or drops a queue entry.
+  logic [255:0] region_claimable;
+  logic         demand_queued;
+  logic         demand_claim;
+  logic         replay_claim;
+
+  for (genvar b = 0; b < 64; b++) begin : g_region_claimable
+    assign region_claimable[4*b +: 4] = {4{bank_open[b]}} & ~touched[4*b +: 4];
+  end
+
+  always_comb begin
+    demand_queued = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      demand_queued = demand_queued | (entry_valid[i] & (entry_bank[i] == demand_bank_id));
+    end
+  end
+
+  assign demand_claim = (region_claimable[demand_key] | demand_event_opens) & !(demand_queued & !event_valid);
+  assign replay_claim = (|head_select) & (!head_touched | event_activate);
+  assign lookup_claim = demand_valid ? demand_claim : replay_claim;
   assign lookup_valid = apply_trigger;
-  assign lookup_index = demand_valid ? pattern_index(demand_line[4:0], demand_signature) : pattern_index(replay_line[4:0], replay_signature);
-  assign lookup_tag = demand_valid ? {demand_signature[10:8], demand_line[4:0]} : {replay_signature[10:8], replay_line[4:0]};
+  assign lookup_index = pattern_index(apply_line[4:0], apply_signature);
+  assign lookup_tag = {apply_signature[10:8], apply_line[4:0]};
   assign lookup_bank = apply_bank;
   assign lookup_row = apply_row;
   assign lookup_region = apply_line[6:5];
@@ -240,48 +239,17 @@ module footprint_tracker (
     end
   end
 
-  // FOOTPRINT AND SIGNATURE REGISTER FILES
-  sram_64x64 u_footprint_lo (
-    .clk          (clk),
-    .read_enable  (footprint_read_valid),
-    .read_address (footprint_read_bank),
-    .read_data    (footprint_read_lo),
-    .write_enable (demand_valid ? (demand_applies & !demand_line[6]) : (replay_candidate & !replay_line[6])),
-    .write_address(apply_bank),
-    .write_mask   (demand_valid ? demand_footprint_mask : replay_footprint_mask),
-    .write_data   (demand_valid ? footprint_data(demand_line[4:0]) : footprint_data(replay_line[4:0]))
-  );
+  // TRACK REGISTERS
+  logic        track_trigger;
+  logic [10:0] track_signature;
 
-  sram_64x64 u_footprint_hi (
-    .clk          (clk),
-    .read_enable  (footprint_read_valid),
-    .read_address (footprint_read_bank),
-    .read_data    (footprint_read_hi),
-    .write_enable (demand_valid ? (demand_applies & demand_line[6]) : (replay_candidate & replay_line[6])),
-    .write_address(apply_bank),
-    .write_mask   (demand_valid ? demand_footprint_mask : replay_footprint_mask),
-    .write_data   (demand_valid ? footprint_data(demand_line[4:0]) : footprint_data(replay_line[4:0]))
-  );
-
-  sram_64x64 u_signature (
-    .clk          (clk),
-    .read_enable  (footprint_read_valid),
-    .read_address (footprint_read_bank),
-    .read_data    (signature_read),
-    .write_enable (apply_trigger),
-    .write_address(apply_bank),
-    .write_mask   (demand_valid ? demand_signature_mask : replay_signature_mask),
-    .write_data   (demand_valid ? {4{demand_line[4:0], demand_signature}} : {4{replay_line[4:0], replay_signature}})
-  );
-
-  // TRACK AND TRIGGER REGISTERS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       track_valid <= 1'b0;
-      count_trigger <= 1'b0;
+      track_trigger <= 1'b0;
     end else begin
       track_valid <= apply;
-      count_trigger <= apply_trigger;
+      track_trigger <= apply_trigger;
     end
   end
 
@@ -289,7 +257,66 @@ module footprint_tracker (
     track_bank <= apply_bank;
     track_row <= apply_row;
     track_line <= apply_line;
+    track_signature <= apply_signature;
   end
+
+  assign count_trigger = track_trigger;
+
+  // FOOTPRINT AND SIGNATURE REGISTER FILES
+  // The register files are written from the track registers, one edge after
+  // the touched flags, to keep the apply decision off the macro pins. A demand
+  // that counts for a row is applied at or before the edge that accepts the
+  // row's precharge (P) and written by P+1. The trainer reads the closed bank
+  // at P+3 at the earliest (queued at P+1, started at P+2), so the read never
+  // meets such a write at one edge and always sees it.
+  // A trigger rewrites the whole region field with its one offset, so the
+  // footprint of an older row never needs clearing. Later demands set one bit.
+  function automatic logic [63:0] footprint_mask(input logic half, input logic [4:0] offset, input logic trigger);
+    logic [31:0] field;
+    field = trigger ? 32'hffff_ffff : (32'd1 << offset);
+    footprint_mask = half ? {field, 32'd0} : {32'd0, field};
+  endfunction
+
+  function automatic logic [63:0] footprint_data(input logic [4:0] offset);
+    footprint_data = {2{32'd1 << offset}};
+  endfunction
+
+  function automatic logic [63:0] signature_mask(input logic [1:0] region);
+    signature_mask = 64'hffff << (16 * region);
+  endfunction
+
+  sram_64x64 u_footprint_lo (
+    .clk          (clk),
+    .read_enable  (footprint_read_valid),
+    .read_address (footprint_read_bank),
+    .read_data    (footprint_read_lo),
+    .write_enable (track_valid & !track_line[6]),
+    .write_address(track_bank),
+    .write_mask   (footprint_mask(track_line[5], track_line[4:0], track_trigger)),
+    .write_data   (footprint_data(track_line[4:0]))
+  );
+
+  sram_64x64 u_footprint_hi (
+    .clk          (clk),
+    .read_enable  (footprint_read_valid),
+    .read_address (footprint_read_bank),
+    .read_data    (footprint_read_hi),
+    .write_enable (track_valid & track_line[6]),
+    .write_address(track_bank),
+    .write_mask   (footprint_mask(track_line[5], track_line[4:0], track_trigger)),
+    .write_data   (footprint_data(track_line[4:0]))
+  );
+
+  sram_64x64 u_signature (
+    .clk          (clk),
+    .read_enable  (footprint_read_valid),
+    .read_address (footprint_read_bank),
+    .read_data    (signature_read),
+    .write_enable (track_trigger),
+    .write_address(track_bank),
+    .write_mask   (signature_mask(track_line[6:5])),
+    .write_data   ({4{track_line[4:0], track_signature}})
+  );
 
   // QUEUE UPDATE
   // An entry leaves when it is replayed or dropped, and the rest close up in order.

@@ -8,6 +8,7 @@ module pattern_table (
   input  logic [2:0]   ctrl_conf_min,
   output logic         sweep_busy,
 
+  input  logic         lookup_claim,
   input  logic         lookup_valid,
   input  logic [7:0]   lookup_index,
   input  logic [7:0]   lookup_tag,
@@ -49,12 +50,14 @@ module pattern_table (
   end
 
   // PORT ARBITRATION
-  // The sweep comes first, then a lookup, then the trainer. lookup_valid is
-  // the late input, so the sweep and trainer addresses are merged before it.
+  // The sweep comes first, then a lookup, then the trainer. A lookup takes the
+  // port on the early lookup_claim, which covers every lookup_valid, and
+  // lookup_valid decides at the next edge whether the read is used. The
+  // trainer also waits in a claimed cycle without a lookup.
   logic       train_access;
   logic [7:0] quiet_address;
 
-  assign train_grant = !sweep_busy & !lookup_valid;
+  assign train_grant = !sweep_busy & !lookup_claim;
   assign train_access = train_request & train_grant;
   assign quiet_address = sweep_busy ? sweep_index : train_index;
 
@@ -66,9 +69,9 @@ module pattern_table (
     logic [7:0]  address;
     logic [63:0] write_data;
 
-    assign enable = sweep_busy | lookup_valid | (train_access & (!train_write | train_write_way[w]));
+    assign enable = sweep_busy | lookup_claim | (train_access & (!train_write | train_write_way[w]));
     assign write = sweep_busy | (train_access & train_write & train_write_way[w]);
-    assign address = (lookup_valid & !sweep_busy) ? lookup_index : quiet_address;
+    assign address = (lookup_claim & !sweep_busy) ? lookup_index : quiet_address;
     assign write_data = sweep_busy ? {44'd0, w[1:0], 18'd0} : train_write_data[64*w +: 64];
 
     sram_256x64 u_sram (

@@ -76,6 +76,9 @@ module trainer (
   end
 
   // BANK START
+  // The lowest bank of the head entry is found by a parallel prefix. A bank
+  // reopened in this cycle is left out at once, because starting it would
+  // read the footprints of the new row.
   typedef enum logic [2:0] {
     IDLE,
     START,
@@ -88,8 +91,18 @@ module trainer (
 
   state_t state;
 
+  function automatic logic [31:0] banks_below(input logic [31:0] banks);
+    logic [31:0] below;
+    below = banks << 1;
+    for (int span = 1; span < 32; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return below;
+  endfunction
+
   logic        head_subch;
   logic [31:0] head_banks;
+  logic [31:0] head_below;
   logic [31:0] head_first;
   logic [4:0]  head_bank;
   logic        head_ready;
@@ -97,8 +110,9 @@ module trainer (
   logic        pop;
 
   assign head_subch = queue_subch[queue_head];
-  assign head_banks = queue_banks[queue_head];
-  assign head_first = head_banks & (~head_banks + 32'd1);
+  assign head_banks = queue_banks[queue_head] & ~(event_bank_select & {32{reopen & (head_subch == event_subch)}});
+  assign head_below = banks_below(head_banks);
+  assign head_first = head_banks & ~head_below;
 
   always_comb begin
     head_bank = 5'd0;
@@ -109,8 +123,7 @@ module trainer (
 
   assign head_ready = (state == IDLE) & !sweep_busy & queue_valid[queue_head];
   assign start = head_ready & (|head_banks);
-  assign pop = head_ready & ((head_banks & ~head_first) == 32'd0);
-
+  assign pop = head_ready & !(|(head_banks & head_below));
 
   assign queue_count_next = queue_count + 4'(enqueue) - 4'(pop);
 
