@@ -181,11 +181,9 @@ class Buffer:
                 raise Ambiguous("replacement bit of set %d unknown" % index)
             return self._take(index, self.replace[index], address)
         if VALID in states:
-            # The valid way is not the one that the replacement bit names
-            # when the bit points at a reserved way.
-            if states[self.replace[index]] != VALID or not self.replace_known[index]:
-                raise Ambiguous("replacement bit of set %d names a reserved way" % index)
-            return self._take(index, self.replace[index], address)
+            # One way valid and the other reserved: the valid way is taken whichever
+            # way the replacement bit names.
+            return self._take(index, states.index(VALID), address)
         return None
 
     def _take(self, index, way, address):
@@ -204,8 +202,6 @@ class Buffer:
             return True
         if state == POISONED:
             self.state[index][way] = INVALID
-        # Whether a dropped fill moves the replacement bit is not stated.
-        self.replace_known[index] = False
         return False
 
     def withdraw(self, slot):
@@ -229,6 +225,9 @@ class Fandango:
         self.regions = [[self._fresh_region() for _ in range(REGIONS)] for _ in range(BANKS)]
         self.early = []
         self.replay_time = 0
+        self.last_replay = -1
+        self.demand_edges = set()
+        self.loose_until = -1
         self.train_queue = []
         self.table.sweep()
         self.buffer.reset()
@@ -261,11 +260,11 @@ class Fandango:
         self._settle()
 
     def _settle(self):
+        self._replay()
         for trigger in list(self.triggers):
             if self.time >= trigger["time"] + 3:
                 self.triggers.remove(trigger)
                 self._start_burst(trigger)
-        self._replay()
         self._train_settled()
         for burst in list(self.bursts):
             if self.pf_ready and self.time >= burst["done"]:
@@ -284,18 +283,15 @@ class Fandango:
         self.regions[index] = [self._fresh_region() for _ in range(REGIONS)]
         for key in [k for k in self.commanded if k[0] == index]:
             del self.commanded[key]
-        ready = 0
         for entry in list(self.early):
             if entry["bank"] != index:
                 continue
             if entry["row"] == row:
                 entry["ready"] = True
-                ready += 1
+                entry["since"] = self.time + 1
             else:
                 self.early.remove(entry)
                 self.count(EARLY_DROPPED)
-        if ready:
-            self.replay_time = max(self.replay_time, self.time + 1)
 
     def precharge(self, subch, bank):
         self._settle()
@@ -311,10 +307,16 @@ class Fandango:
             # for another row stay until that row opens.
             waiting = [entry for entry in self.early if entry["bank"] == index and entry["ready"]]
             for entry in waiting:
+                if entry["since"] <= self.time and self.time not in self.demand_edges:
+                    raise Ambiguous("precharge of bank %d meets the replay of its entry" % index)
                 self.early.remove(entry)
                 self.count(EARLY_DROPPED)
             if not self.open[index]:
                 continue
+            if self.time <= self.loose_until + 8 and (
+                    any(t["bank"] == index for t in self.triggers)
+                    or any(b["bank"] == index for b in self.bursts)):
+                raise Ambiguous("precharge of bank %d while replay timing is loose" % index)
             self.open[index] = False
             for trigger in self.triggers:
                 if trigger["bank"] == index:
@@ -358,17 +360,17 @@ class Fandango:
             if entry["bank"] != index:
                 continue
             self.train_queue.pop(position)
-            if not entry["regions"]:
-                # Whether a close with no touched region is queued at all is
-                # not stated, so its drop may or may not be counted.
-                self.count(TRAININGS_DROPPED, 0, 1)
-                return
             # Every region ahead in the queue takes a read and a write of the
             # pattern table, so the bank cannot have been read yet.
             elapsed = self.time - entry["time"]
             ahead = sum(len(e["regions"]) for e in self.train_queue[:position])
             if self.sweeping or (elapsed <= ahead and ahead >= 3):
                 self.count(TRAININGS_DROPPED)
+                return
+            if not entry["regions"]:
+                # The trainer's pace is not specified, so a close with nothing to
+                # train may be finished or still queued.
+                self.count(TRAININGS_DROPPED, 0, 1)
                 return
             raise Ambiguous("activate of bank %d %d cycles after its close" % (index, elapsed))
 
@@ -385,6 +387,13 @@ class Fandango:
 
     def demand(self, subch, bank, row, line, req_id, write):
         self._settle()
+        while self._replay_stall():
+            # The block may lower dmd_ready an edge later, and for an entry that becomes the
+            # oldest after a replay the edge is not stated, so timing stays loose for a while.
+            self.time += 1
+            self.loose_until = self.time + 16
+            self._settle()
+        self.demand_edges.add(self.time)
         self.count(DEMANDS)
         address = line_address(subch, bank, row, line)
         if self._in_flight(address):
@@ -405,6 +414,8 @@ class Fandango:
         sig = signature(write, req_id)
         queued = any(entry["bank"] == index for entry in self.early)
         if queued or not self.open[index] or self.row[index] != row:
+            if len(self.early) >= EARLY_ENTRIES - 1 and self.last_replay == self.time - 1:
+                raise Ambiguous("demand to a nearly full early queue as an entry replays")
             if len(self.early) == EARLY_ENTRIES:
                 self.count(EARLY_DROPPED)
             else:
@@ -412,21 +423,37 @@ class Fandango:
                 if ready and any(e["bank"] == index and not e["ready"] for e in self.early):
                     raise Ambiguous("demand to the open row behind entries of another row")
                 self.early.append({"bank": index, "row": row, "line": line,
-                                   "signature": sig, "ready": ready})
+                                   "signature": sig, "ready": ready, "since": self.time + 1})
         else:
             self._track(index, row, line, sig, self.time, False)
         return expect
 
     def _replay(self):
-        while True:
-            ready = [entry for entry in self.early if entry["ready"]]
-            if not ready or self.replay_time >= self.time:
-                return
-            entry = ready[0]
-            self.early.remove(entry)
-            self._track(entry["bank"], entry["row"], entry["line"],
-                        entry["signature"], self.replay_time, True)
-            self.replay_time += 1
+        """Replays ready entries at edges before now where no demand was accepted."""
+        edge = self.replay_time
+        while edge < self.time:
+            ready = [entry for entry in self.early if entry["ready"] and entry["since"] <= edge]
+            if not ready:
+                later = [entry["since"] for entry in self.early if entry["ready"] and entry["since"] < self.time]
+                edge = max(edge + 1, min(later)) if later else self.time
+                continue
+            if edge not in self.demand_edges:
+                entry = ready[0]
+                self.early.remove(entry)
+                self.last_replay = edge
+                self._track(entry["bank"], entry["row"], entry["line"], entry["signature"], edge, True)
+            edge += 1
+        self.replay_time = edge
+        self.demand_edges = {e for e in self.demand_edges if e >= edge}
+
+    def _replay_stall(self):
+        """dmd_ready is low now because the oldest ready entry has waited 4 cycles."""
+        ready = [entry for entry in self.early if entry["ready"] and entry["since"] <= self.time]
+        if not ready:
+            return False
+        if ready[0]["since"] > self.time - 5 and min(e["since"] for e in ready) <= self.time - 5:
+            raise Ambiguous("an entry ready longer waits behind the oldest one at %d" % self.time)
+        return ready[0]["since"] <= self.time - 5
 
     def _track(self, index, row, line, sig, time, replayed):
         region = self.regions[index][line >> 5]
@@ -441,9 +468,12 @@ class Fandango:
                                   "replayed": replayed})
             return
         region["footprint"] |= 1 << offset
+        loose = time <= self.loose_until
         for trigger in self.triggers:
             if trigger["bank"] == index and trigger["region"] == line >> 5:
-                if time <= trigger["time"] + 2 and not (replayed or trigger["replayed"]):
+                if loose and abs(time - trigger["time"] - 2) <= 2:
+                    trigger["late"] |= 1 << offset
+                elif time <= trigger["time"] + 2 and not (replayed or trigger["replayed"]):
                     trigger["window"] |= 1 << offset
                 else:
                     trigger["late"] |= 1 << offset
@@ -507,10 +537,8 @@ class Fandango:
             self._issue(burst)
             return
         if self.time < burst["start"] + 2:
-            # No command can reach the port by P+1. A precharge at E3 itself
-            # may or may not count the burst as started.
-            if self.time == burst["start"]:
-                self.counters[BURSTS_STARTED][0] -= 1
+            # No command can reach the port by P+1. A precharge at E3 still counts
+            # the burst as started.
             self._record(burst, 0, 0)
             return
         lines = burst["must"] | burst["may"]
@@ -697,6 +725,43 @@ def selftest():
     expect("fill after poison", buffer.fill(second, a), False)
     expect("read after write", buffer.read(a), MISS)
     expect("stale fill dropped", buffer.fill(slot, a), False)
+
+    # reservation beside a reserved way, and dropped fills
+    buffer = Buffer()
+    b = line_address(0, 1, 2, 4)
+    index = buffer_set(b)
+    c, d = b ^ 0x101, b ^ 0x202
+    expect("same set", {buffer_set(c), buffer_set(d)}, {index})
+    buffer.fill(buffer.reserve(b), b)
+    expect("invalid way first", buffer.reserve(c), 0x100 | index)
+    expect("replacement bit names the pending way", buffer.replace[index], 1)
+    expect("valid way beside a pending one", buffer.reserve(d), index)
+    buffer = Buffer()
+    buffer.fill(buffer.reserve(b), b)
+    expect("fill for a valid slot dropped", buffer.fill(index, b), False)
+    expect("dropped fill keeps the replacement bit", (buffer.replace[index], buffer.replace_known[index]), (1, True))
+
+    # early queue: replay in an empty cycle, dmd_ready low after 4 cycles of waiting
+    block = Fandango()
+    block.sweep_done()
+    block.activate(0, 2, 20)
+    block.advance(4)
+    block.demand(0, 3, 30, 5, 1, 0)
+    block.advance(4)
+    block.activate(0, 3, 30)
+    activate_edge = block.time
+    for step in range(8):
+        block.advance(1)
+        block.demand(0, 2, 20, 64 + step, 2, 0)
+    expect("demand delayed by the replay", block.time, activate_edge + 9)
+    expect("replayed trigger", [r["time"] for r in block.regions[bank_index(0, 3)] if r["touched"]],
+           [activate_edge + 6])
+    block.advance(10)
+    block.demand(0, 4, 40, 5, 1, 0)
+    block.advance(2)
+    block.precharge(0, 4)
+    block.activate(0, 4, 41)
+    expect("entry for another row dropped by the activate", block.counters[EARLY_DROPPED], [1, 1])
 
     # block: train, then prefetch
     block = Fandango()

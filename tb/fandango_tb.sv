@@ -20,6 +20,7 @@ module fandango_tb;
   localparam int KIND_QUIET         = 8'h0E;
   localparam int KIND_SLOT          = 8'h0F;
   localparam int KIND_SEEN          = 8'h10;
+  localparam int KIND_RESERVED      = 8'h11;    // scheduler operation 3
 
   // SLOT STATES AND EXPECTATIONS
   localparam int INVALID  = 0;
@@ -48,6 +49,10 @@ module fandango_tb;
   localparam int PF_ON     = 0;
   localparam int PF_RANDOM = 1;
   localparam int PF_LEVEL  = 2;
+
+  localparam int BURST_SLOTS = 24;             // the top's default, which the bench never overrides
+  localparam int EARLY_ENTRIES = 4;
+  localparam int CLOSE_QUEUE = 8;
 
   localparam int RING = 1024;
   localparam int MEMORY_ENTRIES = 8192;
@@ -398,12 +403,13 @@ module fandango_tb;
   logic [17:0] earlier_row [64];
   int          close_edge [64];
   int          close_touched [64];
-  int          last_close_edge = -1000;
+  int          close_events [CLOSE_QUEUE];   // edges of the last closes that took a trainer entry
+  int          close_count = 0;
 
   // PER ACTIVATION
   logic [17:0] activation_row [64];
   bit          bank_vague [64];              // early demands may replay in this activation
-  bit          early_possible [64];
+  bit          early_possible [64];          // while the early queue is not known exactly
   bit          touched [64][4];
   int          trigger_edge [64][4];
   int          first_demand [64][128];
@@ -418,7 +424,22 @@ module fandango_tb;
   int          reveals = 0;
   logic [8:0]  command_slot [64][128];
   bit          command_slot_known [64][128];
-  int          early_window_end = -1;
+
+  // EARLY QUEUE OF THE BENCH
+  // Exact until a case that the specification leaves open, then ranges until the
+  // block's own queue must be empty again.
+  int          early_used = 0;
+  int          early_bank [EARLY_ENTRIES];
+  logic [17:0] early_row [EARLY_ENTRIES];
+  logic [6:0]  early_line [EARLY_ENTRIES];
+  bit          early_ready [EARLY_ENTRIES];
+  int          early_since [EARLY_ENTRIES];  // first edge at which a ready entry may replay
+  int          early_vague_until = -1000;
+  bit          early_vague_always = 1'b0;
+  int          last_replay_edge = -1000;
+  int          last_replay_bank = -1;
+  bit          edge_demand = 1'b0;
+  int          early_replays = 0;
 
   // BUFFER MODEL
   int          slot_state [512];
@@ -567,8 +588,12 @@ module fandango_tb;
     previous_ready = 1'b0;
     may_hide = 1'b0;
     last_hide_edge = -1000;
-    early_window_end = -1;
-    last_close_edge = -1000;
+    close_count = 0;
+    early_used = 0;
+    early_vague_until = -1000;
+    early_vague_always = 1'b0;
+    last_replay_edge = -1000;
+    last_replay_bank = -1;
   endtask
 
   task automatic clear_rings();
@@ -637,9 +662,8 @@ module fandango_tb;
     if (state[0] == INVALID) return 2'b01;
     if (state[1] == INVALID) return 2'b10;
     if (state[0] == VALID && state[1] == VALID) return named_known ? (way_named ? 2'b10 : 2'b01) : 2'b11;
-    // The way that the replacement bit names may be reserved while the other
-    // is valid: the rule does not say whether the valid way is taken, so
-    // either outcome is accepted.
+    // One way valid and the other reserved: the valid way is taken, whichever way the
+    // replacement bit names.
     if (state[0] == VALID) return 2'b01;
     if (state[1] == VALID) return 2'b10;
     return 2'b00;
@@ -672,19 +696,25 @@ module fandango_tb;
     end
   endfunction
 
-  function automatic void close_bank(input int b, input int edge_number);
+  // Returns 1 when the bank was open. A precharge of a closed bank changes nothing.
+  function automatic bit close_bank(input int b, input int edge_number);
     int regions = 0;
-    if (table_open[b]) begin
-      for (int r = 0; r < 4; r++) regions += int'(touched[b][r]);
-      close_touched[b] = regions;
-      // Replayed early demands may touch regions that the bench did not see as tracked.
-      count_add(C_TRAINED, regions, bank_vague[b] ? 4 : regions);
-    end else begin
-      close_touched[b] = -1;
+    if (!table_open[b]) return 1'b0;
+    for (int i = early_used - 1; i >= 0; i--) begin
+      if (early_bank[i] != b || !early_ready[i]) continue;
+      // A ready entry that could replay at this very edge may replay or be dropped.
+      if (early_since[i] <= edge_number && !edge_demand)
+        early_unsure(edge_number, 1'b0, "precharge where a ready entry may replay");
+      early_remove(i);
+      early_count(C_EARLY_DROPPED, edge_number);
     end
+    for (int r = 0; r < 4; r++) regions += int'(touched[b][r]);
+    close_touched[b] = regions;
+    // Replayed early demands may touch regions that the bench did not see as tracked.
+    count_add(C_TRAINED, regions, bank_vague[b] ? 4 : regions);
     table_open[b] = 1'b0;
     close_edge[b] = edge_number;
-    if (early_possible[b]) early_possible[b] = 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic void activate_bank(input int b, input logic [17:0] row, input int edge_number);
@@ -698,8 +728,84 @@ module fandango_tb;
     table_open[b] = 1'b1;
     table_row[b] = row;
     activation_row[b] = row;
-    bank_vague[b] = early_possible[b];
-    if (early_possible[b]) early_window_end = edge_number + 64;
+    bank_vague[b] = !early_exact(edge_number) && early_possible[b];
+    for (int i = early_used - 1; i >= 0; i--) begin
+      if (early_bank[i] != b) continue;
+      if (early_row[i] == row) begin
+        early_ready[i] = 1'b1;
+        early_since[i] = edge_number + 1;
+      end else begin
+        early_remove(i);
+        early_count(C_EARLY_DROPPED, edge_number);
+      end
+    end
+  endfunction
+
+  // EARLY QUEUE
+
+  function automatic bit early_exact(input int x);
+    return !early_vague_always && x > early_vague_until;
+  endfunction
+
+  // From here on the block's queue may differ from the bench's, for a while or for good.
+  function automatic void early_unsure(input int x, input bit for_good, input string reason);
+    if (early_exact(x)) begin
+      if (for_good) $display("note %s cycle %0d: early queue taken as ranges to the end: %s", test_name, x, reason);
+      else $display("note %s cycle %0d: early queue taken as ranges for a while: %s", test_name, x, reason);
+      count_add(C_EARLY_DROPPED, 0, early_used + 1);
+      count_add(C_TRIGGERS, 0, early_used + 1);
+      for (int i = 0; i < early_used; i++) begin
+        early_possible[early_bank[i]] = 1'b1;
+        bank_vague[early_bank[i]] = 1'b1;
+      end
+    end
+    if (for_good) early_vague_always = 1'b1;
+    if (early_vague_until < x + 16) early_vague_until = x + 16;
+  endfunction
+
+  function automatic void early_count(input int number, input int x);
+    if (early_exact(x)) count_add(number, 1, 1);
+    else count_add(number, 0, 1);
+  endfunction
+
+  function automatic bit early_holds(input int b);
+    for (int i = 0; i < early_used; i++)
+      if (early_bank[i] == b) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit early_waits(input int b);
+    for (int i = 0; i < early_used; i++)
+      if (early_bank[i] == b && !early_ready[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void early_remove(input int position);
+    for (int i = position; i + 1 < early_used; i++) begin
+      early_bank[i] = early_bank[i + 1];
+      early_row[i] = early_row[i + 1];
+      early_line[i] = early_line[i + 1];
+      early_ready[i] = early_ready[i + 1];
+      early_since[i] = early_since[i + 1];
+    end
+    early_used--;
+  endfunction
+
+  function automatic void early_push(input int b, input logic [17:0] row, input logic [6:0] line,
+                                     input bit ready, input int since);
+    early_bank[early_used] = b;
+    early_row[early_used] = row;
+    early_line[early_used] = line;
+    early_ready[early_used] = ready;
+    early_since[early_used] = since;
+    early_used++;
+  endfunction
+
+  // The oldest entry that is ready at edge x, or -1.
+  function automatic int early_oldest_ready(input int x);
+    for (int i = 0; i < early_used; i++)
+      if (early_ready[i] && early_since[i] <= x) return i;
+    return -1;
   endfunction
 
   // EDGE PROCESSING
@@ -745,6 +851,7 @@ module fandango_tb;
       return;
     end
     dmd_fire  = dmd_valid && dmd_ready;
+    edge_demand = dmd_fire;
     sch_fire  = sch_valid && sch_ready;
     fill_fire = fill_valid && fill_ready;
     pf_fire   = pf_valid && pf_ready;
@@ -771,7 +878,16 @@ module fandango_tb;
     if (fill_fire) accept_fill(x);
 
     check_responses(x);
-    if (dmd_fire) accept_demand(x);
+    if (dmd_fire) begin
+      accept_demand(x);
+      early_wait_check(x);
+    end else begin
+      early_replay(x);
+    end
+    if (!early_vague_always && early_vague_until >= 0 && x > early_vague_until && early_used == 0) begin
+      for (int b = 0; b < 64; b++) early_possible[b] = 1'b0;
+      early_vague_until = -1000;
+    end
 
     if (measure_transfers && (dmd_valid || fill_valid)) begin
       offered_cycles++;
@@ -785,46 +901,66 @@ module fandango_tb;
 
   task automatic check_readies(input int x, input bit settling);
     bit fill_expected = !fill_waiting || !demand_fired_before;
+    // A fill accepted at f has waited 8 cycles at f + 8, so dmd_ready is low at f + 9 and
+    // the fill enters at f + 10.
+    bit for_fill = fill_waiting && x - fill_waiting_since == 9;
+    // For an early entry ready from edge s the same count gives s + 5, and the block may take
+    // one edge more. Whether an entry that becomes the oldest after a replay counts its wait
+    // from s or from then is not stated, so only the later bound is required.
+    int oldest = early_oldest_ready(x - 1);
+    bit early_due = oldest >= 0 && early_since[oldest] <= x - 6 && last_replay_edge <= x - 7;
+    bit early_may = !early_exact(x) && early_used > 0;
     if (fill_ready !== fill_expected && !(settling && !fill_ready))
       fail($sformatf("fill_ready %b, expected %b (fill register %s, demand register %s)", fill_ready,
                      fill_expected, fill_waiting ? "full" : "empty", demand_fired_before ? "full" : "empty"));
+    for (int i = 0; i < early_used; i++)
+      if (early_ready[i] && early_since[i] <= x - 5) early_may = 1'b1;
     if (!dmd_ready) begin
-      int age = x - fill_waiting_since;
-      bit for_fill = fill_waiting && age >= 7 && age <= 10;
-      bit for_early = x <= early_window_end;
       if (for_fill) fill_wait_releases++;
-      else if (for_early) early_ready_drops++;
-      else if (!settling) fail("dmd_ready low with no fill waiting and no early demand held");
+      else if (early_due || early_may) early_ready_drops++;
+      else if (!settling) fail("dmd_ready low with no fill waiting 8 cycles and no early entry waiting 4");
+    end else if (!settling) begin
+      if (for_fill) fail($sformatf("dmd_ready high although the fill accepted at %0d has waited 8 cycles",
+                                   fill_waiting_since));
+      if (early_due && early_exact(x))
+        fail($sformatf("dmd_ready high although the early entry of bank %0d, ready from %0d, still waits",
+                       early_bank[oldest], early_since[oldest]));
     end
     if (fill_waiting && x - fill_waiting_since > 10)
       fail($sformatf("fill accepted at %0d still waits", fill_waiting_since));
-    if (!sch_ready && !settling && x > last_close_edge + 600)
-      fail("sch_ready low with no recent close event");
+    if (!sch_ready && !settling && closes_pending(x) < CLOSE_QUEUE - 2)
+      fail($sformatf("sch_ready low with at most %0d close events queued for training", closes_pending(x)));
   endtask
+
+  // Close events whose training may still be queued: recent ones, and every one near
+  // a reset, since training waits for the sweep.
+  function automatic int closes_pending(input int x);
+    int total = 0;
+    for (int i = 0; i < CLOSE_QUEUE && i < close_count; i++)
+      if (close_events[i] > x - 600 || x < reset_release_edge + 1000) total++;
+    return total;
+  endfunction
 
   // BANK EVENTS
 
   task automatic accept_event(input int x);
     int index = event_head % RING;
     int b = int'({sch_subch, sch_bank});
+    bit closed = 1'b0;
     event_accepted[index] = x;
     event_head++;
     case (sch_op)
       2'd0: activate_bank(b, sch_row, x);
-      2'd1: begin
-        close_bank(b, x);
-        close_event(x);
-      end
-      2'd2: begin
-        for (int bank = 0; bank < 32; bank++) close_bank(int'(sch_subch) * 32 + bank, x);
-        close_event(x);
-      end
+      2'd1: closed = close_bank(b, x);
+      2'd2: for (int bank = 0; bank < 32; bank++) closed |= close_bank(int'(sch_subch) * 32 + bank, x);
       default: ;
     endcase
+    if (closed) close_event(x);
   endtask
 
   function automatic void close_event(input int x);
-    last_close_edge = x;
+    close_events[close_count % CLOSE_QUEUE] = x;
+    close_count++;
     // A second command may wait unseen behind the visible one and be withdrawn with it.
     if (may_hide || pf_valid) count_add(C_WITHDRAWN, 0, 1);
   endfunction
@@ -855,23 +991,96 @@ module fandango_tb;
     stage_demand_entry[(x + 2) % 8] = entry;
     if (dmd_write) memory_write(address);
 
-    if (table_open[b] && table_row[b] == dmd_row && !early_possible[b]) begin
-      if (!touched[b][region]) begin
-        touched[b][region] = 1'b1;
-        trigger_edge[b][region] = x;
-        count_add(C_TRIGGERS, 1, 1);
-        if (measure_prefetch && workload_expected[b] > 0) workload_trigger[b] = x;
-      end
-      if (first_demand[b][dmd_line] < 0) first_demand[b][dmd_line] = x;
-    end else begin
-      // Held in the early queue, or not tracked when the queue is full.
-      early_possible[b] = 1'b1;
-      bank_vague[b] = 1'b1;
-      count_add(C_TRIGGERS, 0, 1);
-      count_add(C_EARLY_DROPPED, 0, 1);
-      if (table_open[b]) early_window_end = x + 64;
-    end
+    demand_footprint(b, dmd_row, dmd_line, x);
   endtask
+
+  // Footprint update of a demand or of a replayed entry, as at its E0
+  function automatic void track(input int b, input logic [6:0] line, input int x, input bit sure);
+    int region = int'(line[6:5]);
+    if (!touched[b][region]) begin
+      touched[b][region] = 1'b1;
+      trigger_edge[b][region] = x;
+      count_add(C_TRIGGERS, int'(sure), 1);
+      if (measure_prefetch && workload_expected[b] > 0) workload_trigger[b] = x;
+    end
+    if (first_demand[b][line] < 0) first_demand[b][line] = x;
+  endfunction
+
+  function automatic void demand_footprint(input int b, input logic [17:0] row, input logic [6:0] line,
+                                           input int x);
+    bit open_row = table_open[b] && table_row[b] == row;
+    bit holds = early_holds(b);
+
+    if (early_exact(x)) begin
+      if (open_row && !holds) begin
+        // The entry replayed at the edge before may still count as held for its bank.
+        if (last_replay_edge == x - 1 && last_replay_bank == b) begin
+          early_unsure(x, 1'b0, "demand right after the replay of its bank's last entry");
+          early_possible[b] = 1'b1;
+          bank_vague[b] = 1'b1;
+          track(b, line, x, 1'b0);
+        end else begin
+          track(b, line, x, 1'b1);
+        end
+      end else if (early_used == EARLY_ENTRIES) begin
+        count_add(C_EARLY_DROPPED, 1, 1);
+      end else begin
+        if (open_row && early_waits(b))
+          early_unsure(x, 1'b1, "demand to the open row behind an entry for another row");
+        else if (early_used == EARLY_ENTRIES - 1 && last_replay_edge == x - 1)
+          early_unsure(x, !open_row, "demand to a nearly full queue as an entry replays");
+        if (!early_exact(x)) begin
+          early_possible[b] = 1'b1;
+          if (table_open[b]) bank_vague[b] = 1'b1;
+        end
+        early_push(b, row, line, open_row, x + 1);
+      end
+      return;
+    end
+
+    if (open_row && !holds && !early_possible[b]) begin
+      track(b, line, x, 1'b1);
+      return;
+    end
+    // Held in the early queue, or not tracked when the queue is full.
+    if ((open_row && early_waits(b)) || (!open_row && early_used >= EARLY_ENTRIES - 1))
+      early_vague_always = 1'b1;
+    if (early_vague_until < x + 16) early_vague_until = x + 16;
+    early_possible[b] = 1'b1;
+    if (table_open[b]) bank_vague[b] = 1'b1;
+    count_add(C_TRIGGERS, 0, 1);
+    count_add(C_EARLY_DROPPED, 0, 1);
+    if (open_row && !holds) track(b, line, x, 1'b0);
+    else if (early_used < EARLY_ENTRIES) early_push(b, row, line, open_row, x + 1);
+  endfunction
+
+  // Edge without a demand: the oldest ready entry replays as a demand accepted here.
+  function automatic void early_replay(input int x);
+    int i = early_oldest_ready(x);
+    int b;
+    bit sure = early_exact(x);
+    if (i < 0) return;
+    b = early_bank[i];
+    if (table_open[b] && table_row[b] == early_row[i]) begin
+      if (!sure) bank_vague[b] = 1'b1;
+      track(b, early_line[i], x, sure);
+    end
+    if (!sure) count_add(C_EARLY_DROPPED, 0, 1);
+    early_remove(i);
+    last_replay_edge = x;
+    last_replay_bank = b;
+    early_replays++;
+  endfunction
+
+  // Ready entries of two activates wait behind demands: which one's wait lowers
+  // dmd_ready is not stated.
+  function automatic void early_wait_check(input int x);
+    int first = early_oldest_ready(x);
+    if (first < 0) return;
+    for (int i = 0; i < early_used; i++)
+      if (early_ready[i] && early_since[i] < early_since[first])
+        early_unsure(x, 1'b0, "ready entries of two activates wait");
+  endfunction
 
   // FILLS
 
@@ -945,8 +1154,6 @@ module fandango_tb;
         set_replace(index, !stage_fill_slot[stage][8], !set_vague[index], x);
       end else begin
         if (slot_state[slot] == POISONED) set_slot(slot, INVALID, x);
-        // Whether a dropped fill moves the replacement bit is not stated.
-        set_replace(index, replace[index], 1'b0, x);
         if (set_vague[index]) count_add(C_FILLS_DROPPED, 0, 1);
         else count_add(C_FILLS_DROPPED, 1, 1);
         return;
@@ -1024,23 +1231,27 @@ module fandango_tb;
     bit waiting_before = previous_valid && !previous_ready;
     bit same = pf_valid && address == previous_address && pf_slot == previous_slot;
     bit revealed;
+    bit withdrawn;
 
     if (pf_valid && unknown({address, pf_slot})) fail("unknown value on the pf_ fields");
 
-    // Stability and withdrawal
+    // Stability and withdrawal. The withdrawn command left the register at P + 1 and its
+    // slot becomes invalid at P + 2, after the reservation of the command that shows now.
+    withdrawn = 1'b0;
     if (waiting_before && !same) begin
       int previous_bank = bank_of(previous_address);
       if (close_edge[previous_bank] == x - 2) begin
         withdrawals_seen++;
         count_add(C_WITHDRAWN, 1, 1);
-        if (slot_state[previous_slot] == PENDING || slot_state[previous_slot] == POISONED)
-          set_slot(int'(previous_slot), INVALID, x - 1);
+        withdrawn = slot_state[previous_slot] == PENDING || slot_state[previous_slot] == POISONED;
       end else begin
         fail($sformatf("command for line %h slot %h changed while waiting on pf_ready",
                        previous_address, previous_slot));
       end
     end
     revealed = pf_valid && !(waiting_before && same);
+    if (revealed) reveal_command(x, address, b, region);
+    if (withdrawn) set_slot(int'(previous_slot), INVALID, x);
 
     if (pf_valid) begin
       pf_idle_samples = 0;
@@ -1051,8 +1262,6 @@ module fandango_tb;
     end else begin
       pf_idle_samples++;
     end
-
-    if (revealed) reveal_command(x, address, b, region);
 
     if (pf_fire) begin
       logic [511:0] data = memory_read(address);
@@ -1130,7 +1339,8 @@ module fandango_tb;
       if (demanded <= trigger_edge[b][region] + 2)
         fail($sformatf("line %h demanded at %0d, by the trigger at %0d or in its window, is prefetched",
                        address, demanded, trigger_edge[b][region]));
-      else if (x >= demanded + 5)
+      // Removed from the burst two edges after the demand, so picked at demanded + 1 at the latest
+      else if (x >= demanded + 4)
         fail($sformatf("line %h demanded at %0d is prefetched afterwards", address, demanded));
     end
 
@@ -1178,7 +1388,7 @@ module fandango_tb;
     // Round robin gives a loaded burst its first turn within one turn of every other slot.
     for (int b = 0; b < 64; b++)
       if (workload_expected[b] > 0 && workload_trigger[b] > 0 && !first_command_seen[b][workload_region[b]]
-          && x == workload_trigger[b] + 6 + 16)
+          && x == workload_trigger[b] + 6 + BURST_SLOTS)
         fail($sformatf("burst of bank %0d waits %0d cycles for its first turn", b, x - workload_trigger[b]));
   endtask
 
@@ -1190,8 +1400,21 @@ module fandango_tb;
   int hclk_count = 0;
   int core_release_hclk = -1000;
 
+  int core_fall_hclk = -1000;
+  int reset_fall_edge = -1;                // rst_n falls in the low phase of hclk after this edge
+
+  initial forever begin
+    @(negedge hclk);
+    if (reset_fall_edge >= 0 && hclk_count >= reset_fall_edge) begin
+      #0.4;
+      rst_n = 1'b0;
+      reset_fall_edge = -1;
+    end
+  end
+
   always @(posedge hclk) hclk_count = hclk_count + 1;
   always @(posedge rst_n) core_release_hclk = hclk_count;
+  always @(negedge rst_n) core_fall_hclk = hclk_count;
 
   bit ahb_previous_error_first = 1'b0;
 
@@ -1483,6 +1706,10 @@ module fandango_tb;
   // the edge at which the one before it finished.
 
   localparam int RECORDS = 4096;
+
+  function automatic bit is_transfer(input int kind);
+    return (kind >= KIND_ACTIVATE && kind <= KIND_WRITE) || kind == KIND_RESERVED;
+  endfunction
   logic [127:0] records [RECORDS];
 
   task automatic play(input string file_name);
@@ -1512,14 +1739,13 @@ module fandango_tb;
 
       if (kind == KIND_END) begin
         done = 1'b1;
-      end else if (kind >= KIND_ACTIVATE && kind <= KIND_WRITE) begin
+      end else if (is_transfer(kind)) begin
         int group_end = position;
         int last = planned;
         int ticket [4];
         bit is_demand [4];
         while (group_end + 1 < RECORDS && records[group_end + 1][119:104] == 16'd0
-               && int'(records[group_end + 1][127:120]) >= KIND_ACTIVATE
-               && int'(records[group_end + 1][127:120]) <= KIND_WRITE && group_end - position < 3)
+               && is_transfer(int'(records[group_end + 1][127:120])) && group_end - position < 3)
           group_end++;
         wait_until(planned - 1);
         if (cycle > planned - 1 && record[103]) fail($sformatf("record %0d could not be placed in time", position));
@@ -1531,7 +1757,8 @@ module fandango_tb;
             ticket[member - position] = push_demand(item[30:0], item[73:64], member_kind == KIND_WRITE,
                                                       planned, int'(item[102:96]));
           else
-            ticket[member - position] = push_event(2'(member_kind - KIND_ACTIVATE), item[30:0], planned);
+            ticket[member - position] = push_event(member_kind == KIND_RESERVED ? 2'd3 : 2'(member_kind - KIND_ACTIVATE),
+                                                   item[30:0], planned);
         end
         for (int member = position; member <= group_end; member++) begin
           int accepted;
@@ -1890,13 +2117,17 @@ module fandango_tb;
     first = push_event(2'd0, line_address(1'b1, 5'd5, 18'h555, 7'd0), cycle + 1);
     ticket = push_fill(late_slot, late_address, late_data, cycle + 1);
     wait_cycles(12);
-    @(negedge clk);
-    #0.31;
+    @(negedge hclk);
+    #0.3;
     rst_n = 1'b1;
-    ahb_read_now(ADDR_CTRL, value, error);
-    if (!error)
-      fail($sformatf("CTRL read in the first fabric cycle after the core reset answered OKAY (%0d hclk edges after rst_n rose)",
-                     hclk_count - core_release_hclk));
+
+    // Reads from the first hclk edge after the release, CTRL at the fourth and the eighth
+    for (int i = 0; i < 9; i++) pipeline_address[i] = (i == 3 || i == 6) ? ADDR_CTRL : ADDR_STATUS;
+    ahb_pipeline(9, 1'b1);
+    if (pipeline_edge[0] != core_release_hclk + 1 || pipeline_edge[3] != core_release_hclk + 4)
+      fail($sformatf("reads after the core reset start at hclk edge %0d, CTRL at %0d, rst_n rose after edge %0d",
+                     pipeline_edge[0], pipeline_edge[3], core_release_hclk));
+    check_seen_window(9, core_fall_hclk, core_release_hclk);
     expect_read(ADDR_ID, 32'h4650_4501, 32'hFFFF_FFFF, 1'b1);
     wait_event(first);
     while (fill_accepted[ticket % RING] < 0) step();
@@ -1922,6 +2153,37 @@ module fandango_tb;
     count_known[C_BURSTS] = 1'b1;
     check_counters("after core reset");
     if (count_low[C_FILLS_DROPPED] != 1) fail("the late fill was not seen as dropped");
+
+    // Reads across a second fall of rst_n, CTRL last
+    for (int i = 0; i < 8; i++) pipeline_address[i] = i < 6 ? ADDR_STATUS : ADDR_CTRL;
+    reset_fall_edge = hclk_count + 2;
+    ahb_pipeline(8, 1'b0);
+    check_seen_window(8, core_fall_hclk, -1);
+    if (pipeline_edge[7] < core_fall_hclk + 3) fail("the last CTRL read came too early to test the reset window");
+    repeat (8) @(negedge hclk);
+    rst_n = 1'b1;
+    wait_sweep();
+  endtask
+
+  // The fabric side sees the core in reset from at most two hclk edges after rst_n falls
+  // until four after it rises, so a read whose address phase is at edge a sees it from
+  // a = fall + 3 to a = rise + 4. A rise_edge below 0 means the reset has not ended.
+  task automatic check_seen_window(input int count, input int fall_edge, input int rise_edge);
+    for (int i = 0; i < count; i++) begin
+      int a = pipeline_edge[i];
+      bit seen = a >= fall_edge + 3 && (rise_edge < 0 || a <= rise_edge + 4);
+      bit clear = a <= fall_edge || (rise_edge >= 0 && a >= rise_edge + 5);
+      string where = $sformatf("%0d hclk edges after rst_n %s", rise_edge >= 0 ? a - rise_edge : a - fall_edge,
+                               rise_edge >= 0 ? "rose" : "fell");
+      if (pipeline_address[i] == ADDR_STATUS) begin
+        if (pipeline_error[i]) fail($sformatf("STATUS read %s answered ERROR", where));
+        else if (seen && pipeline_data[i] !== 32'h1) fail($sformatf("STATUS reads %h %s", pipeline_data[i], where));
+        else if (clear && pipeline_data[i] !== 32'h0) fail($sformatf("STATUS reads %h %s", pipeline_data[i], where));
+      end else begin
+        if (seen && !pipeline_error[i]) fail($sformatf("core register read %s answered OKAY", where));
+        else if (clear && pipeline_error[i]) fail($sformatf("core register read %s answered ERROR", where));
+      end
+    end
   endtask
 
   // FABRIC RESET ALONE
@@ -1982,18 +2244,22 @@ module fandango_tb;
 
   // AHB-LITE REGISTERS
 
-  logic [11:0] pipeline_address [5];
-  logic [31:0] pipeline_data [5];
-  bit          pipeline_error [5];
+  localparam int PIPELINE = 12;
+  logic [11:0] pipeline_address [PIPELINE];
+  logic [31:0] pipeline_data [PIPELINE];
+  bit          pipeline_error [PIPELINE];
+  int          pipeline_edge [PIPELINE];      // hclk edge of the address phase
 
-  task automatic ahb_pipeline(input int count);
+  // Reads back to back. With immediate the first address phase is driven at once, so the
+  // caller picks its edge.
+  task automatic ahb_pipeline(input int count, input bit immediate);
     int issued = 0;
     int completed = 0;
     int current = 0;
     bit active = 1'b0;
     int limit = 0;
     ahb_busy = 1'b1;
-    @(negedge hclk);
+    if (!immediate) @(negedge hclk);
     while (completed < count && limit < 400) begin
       if (ahb_hreadyout) begin
         if (active) begin
@@ -2008,6 +2274,7 @@ module fandango_tb;
           ahb_haddr = pipeline_address[issued];
           ahb_hwrite = 1'b0;
           ahb_hsize = 3'd2;
+          pipeline_edge[issued] = hclk_count + 1;
           current = issued;
           issued++;
           active = 1'b1;
@@ -2043,13 +2310,24 @@ module fandango_tb;
 
     // CTRL fields
     write_register(ADDR_CTRL, 32'h71);
-    expect_read(ADDR_CTRL, 32'h71, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h71, 32'hFFFF_FFFF, 1'b0);
     write_register(ADDR_CTRL | 12'h2, 32'h40);
-    expect_read(ADDR_CTRL, 32'h40, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h40, 32'hFFFF_FFFF, 1'b0);
     write_register(ADDR_CTRL, 32'hFFFF_FFFF);
-    expect_read(ADDR_CTRL, 32'h71, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h71, 32'hFFFF_FFFF, 1'b0);
     write_register(ADDR_CTRL, 32'h11);
-    expect_read(ADDR_CTRL, 32'h11, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h11, 32'hFFFF_FFFF, 1'b0);
+
+    // CTRL writes at every phase of hclk against clk. The read before each leaves other data
+    // on the write bus until the write's data phase.
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] written = {25'd0, 3'(k), 3'd0, 1'b1};
+      repeat (k) @(negedge hclk);
+      expect_read(ADDR_ID, 32'h4650_4501, 32'hFFFF_FFFF, 1'b1);
+      write_register(ADDR_CTRL, written);
+      expect_read(ADDR_CTRL, written, 32'hFFFF_FFFF, 1'b0);
+    end
+    write_register(ADDR_CTRL, 32'h11);
 
     // Traffic for the counters
     activate(1'b0, 5'd3, 18'h33);
@@ -2076,7 +2354,7 @@ module fandango_tb;
       expect_error(ADDR_CTRL, 1'b1, 3'(size));
       expect_error(ADDR_COUNT + 12'd4, 1'b0, 3'(size));
     end
-    expect_read(ADDR_CTRL, 32'h11, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h11, 32'hFFFF_FFFF, 1'b0);
 
     // Unmapped addresses
     for (int i = 0; i < 12; i++) begin
@@ -2098,7 +2376,7 @@ module fandango_tb;
       expect_error(address, 1'b0, 3'd2);
       expect_error(address, 1'b1, 3'd2);
     end
-    expect_read(ADDR_CTRL, 32'h11, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h11, 32'hFFFF_FFFF, 1'b0);
 
     // IDLE, BUSY and unselected transfers change nothing
     ahb_access(ADDR_CTRL, 1'b1, 3'd2, 32'h60, 2'b00, value, error, waits, abandoned);
@@ -2112,7 +2390,7 @@ module fandango_tb;
     ahb_htrans = 2'b00;
     ahb_hwdata = 32'h60;
     @(negedge hclk);
-    expect_read(ADDR_CTRL, 32'h11, 32'h71, 1'b0);
+    expect_read(ADDR_CTRL, 32'h11, 32'hFFFF_FFFF, 1'b0);
 
     // Back-to-back transfers, with an ERROR and a crossing among them
     pipeline_address[0] = ADDR_ID;
@@ -2120,18 +2398,18 @@ module fandango_tb;
     pipeline_address[2] = 12'h020;
     pipeline_address[3] = ADDR_CTRL;
     pipeline_address[4] = ADDR_ID;
-    ahb_pipeline(5);
+    ahb_pipeline(5, 1'b0);
     if (pipeline_error[0] || pipeline_data[0] !== 32'h4650_4501) fail("pipelined ID read");
     if (pipeline_error[1] || pipeline_data[1] !== 32'h0) fail("pipelined STATUS read");
     if (!pipeline_error[2]) fail("pipelined unmapped read answered OKAY");
-    if (pipeline_error[3] || (pipeline_data[3] & 32'h71) !== 32'h11) fail("pipelined CTRL read");
+    if (pipeline_error[3] || pipeline_data[3] !== 32'h11) fail("pipelined CTRL read");
     if (pipeline_error[4] || pipeline_data[4] !== 32'h4650_4501) fail("pipelined ID read after CTRL");
     pipeline_address[0] = ADDR_COUNT;
     pipeline_address[1] = ADDR_COUNT + 12'd12;
     pipeline_address[2] = ADDR_SWEEP;
     pipeline_address[3] = ADDR_COUNT + 12'd16;
     pipeline_address[4] = ADDR_ID;
-    ahb_pipeline(5);
+    ahb_pipeline(5, 1'b0);
     if (pipeline_error[0] || int'(pipeline_data[0]) != count_low[C_DEMANDS]) fail("pipelined COUNT0 read");
     if (pipeline_error[1] || int'(pipeline_data[1]) != count_low[C_FILLS]) fail("pipelined COUNT3 read");
     if (pipeline_error[2] || pipeline_data[2][0] !== 1'b0) fail("pipelined SWEEP read");
@@ -2448,8 +2726,8 @@ module fandango_tb;
   task automatic finish_run();
     $display("summary %s: %0d cycles, %0d hits, %0d misses, %0d commands, %0d fills, %0d withdrawn",
              test_name, cycle, hits_seen, misses_seen, commands_seen, fills_seen, withdrawals_seen);
-    $display("summary %s: longest fill wait %0d, fill releases %0d, early demand ready drops %0d, same-edge reservations %0d",
-             test_name, longest_fill_wait, fill_wait_releases, early_ready_drops, same_edge_reservations);
+    $display("summary %s: longest fill wait %0d, fill releases %0d, early replays %0d, early demand ready drops %0d, same-edge reservations %0d",
+             test_name, longest_fill_wait, fill_wait_releases, early_replays, early_ready_drops, same_edge_reservations);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;
