@@ -408,7 +408,10 @@ is kept.
 * Ready entries are replayed one per cycle, oldest first, as if they were
   demands arriving then, in a cycle where the demand register is empty. When
   the oldest ready entry has waited 4 cycles, ``dmd_ready`` falls for one
-  cycle, which gives it such a cycle.
+  cycle, which gives it such a cycle. Under a demand every cycle, an entry
+  made ready by an activate at edge A sees ``dmd_ready`` fall no later than
+  the cycle after edge A+7, and each later entry no later than 4 cycles
+  after the one before it has been replayed.
 * A precharge of B drops B's ready entries, which belong to the row that
   closes. Entries that wait for another row stay, so a demand that misses the
   open row still triggers once the scheduler has closed that row and opened
@@ -465,7 +468,7 @@ triggers in it start no burst, and training waits for it.
 Burst and commands
 ------------------
 
-Each of the ``BURST_SLOTS`` slots (16) holds a bank, row, region and a mask of
+Each of the ``BURST_SLOTS`` slots (24) holds a bank, row, region and a mask of
 lines still to issue. Slots are served round robin, one line per cycle, lowest
 offset first. A slot stops when its mask is empty or its bank is precharged;
 a precharge accepted at edge P stops it at edge P+1. A picked line is reserved

@@ -94,8 +94,11 @@ pick.
 Sizes
 -----
 
-``BURST_SLOTS`` moves the size most and is planned at 16. Each slot holds 58
-bits of state and its pick and compare logic.
+``BURST_SLOTS`` moves the size most. It was planned at 16 and is set to 24,
+the setting whose synthesized size comes nearest the planned 48,000
+instances (46,714 at 24, 41,684 at 16; the record of each setting is in
+``runs/burst_slots.rst``). Each slot holds 65 bits of state and its pick
+and compare logic, about 630 instances.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -125,10 +128,13 @@ bits of state and its pick and compare logic.
      -
      - 15,497.2
 
-The plan estimated 5,500 um2 of standard cells. At the starting utilization
-of 52%, the core is (5,500 + 15,497) / 0.52 = 40,380 um2, a 2:1 rectangle of
-284.0 by 142.0 um. The outline is fixed at RTL freeze from the measured
-synthesis area; until then the planned outline is used.
+The plan estimated 5,500 um2 of standard cells. The flow's synthesis at 24
+burst slots measures 6,021 um2 (46,280 instances, run r03). At the starting
+utilization of 52%, the core is (6,021 + 15,497) / 0.52 = 41,381 um2. As a
+2:1 rectangle on the row grid (0.27 um rows, 0.054 um sites) that is 533
+rows by 5,330 sites, 287.82 by 143.91 um, 51.95% utilization. The die adds
+a margin of 1.08 um above and below and 2.16 um at the sides. This outline
+is fixed at RTL freeze.
 
 Floorplan
 ---------
@@ -155,8 +161,8 @@ middle, so the hit-way enables reach all eight data macros within about
 90 um.
 
 The row of macros is 184.5 um of macros, 6 channels of 11 um and 5 gaps of
-2 um, 260.5 um in all, centred in the 284 um core. The band south of the
-macros, about 58 um, holds the port registers under their pins, the control
+2 um, 260.5 um in all, centred in the 287.8 um core. The band south of the
+macros, about 60 um, holds the port registers under their pins, the control
 logic and, at the west edge, the AHB logic.
 
 .. list-table:: South edge, west to east
@@ -167,19 +173,19 @@ logic and, at the west edge, the AHB logic.
      - Span (um)
    * - ``pf_``
      - 42
-     - 10.0
+     - 10.1
    * - ``sch_``
      - 28
-     - 6.7
+     - 6.8
    * - ``rsp_``
      - 525
-     - 125.0
+     - 126.7
    * - ``fill_``
      - 554
-     - 131.9
+     - 133.7
    * - ``dmd_``
      - 44
-     - 10.5
+     - 10.6
 
 Each group takes a share of the edge in proportion to its pins, in the
 neighbour's pin order (``flow/pins``). Pins alternate between M5 and M7.
