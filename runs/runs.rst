@@ -48,3 +48,13 @@ clock tree the clocks are ideal. Area is standard cells and macros.
      - 22,133
      - 51,172
      - r02_trigger_paths
+   * - r03
+     - global route (24 slots)
+     - -38.7
+     - -7.51
+     - +9.7
+     - 0
+     - not run
+     - 22,779
+     - 49,511
+     - r03_slots24_groute
