@@ -7,7 +7,7 @@ import time
 STEPS = [
     ("reference model self-test", ["python3", "model/fandango_model.py", "--selftest"]),
     ("bench cases match the model", ["python3", "model/make_cases.py", "--check"]),
-    ("lock, design, bench and mutants", ["make", "mutants"]),
+    ("lock, design, bench, mutants and coverage", ["make", "coverage"]),
     ("four-state simulation", ["make", "four_state"]),
     ("flow through placement", ["make", "place"]),
     ("early sign-off on the placed design", ["make", "early"]),
