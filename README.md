@@ -1,0 +1,78 @@
+# Fandango-PFE
+
+Fandango-PFE is the row-region spatial prefetch engine of one DDR5-7200
+channel. It watches which 64-byte lines are demanded in each open DRAM row,
+learns the footprint of each 2 KB region when the row closes, and on the
+first access to a region of a later row asks the scheduler for the other
+lines that the learned pattern predicts. Prefetched lines return into a
+512-line buffer that answers later demands with their data. The block is
+built flat in ASAP7 at 900 MHz with 17 SRAM macros.
+
+![Placed layout](runs/layout.png)
+
+**Status: not signed off.** The open items are listed in `signoff/pending`
+and below.
+
+## Targets and results
+
+| Target | Limit | Measured | Where |
+| --- | --- | --- | --- |
+| Core clock | 900 MHz (1.111 ns) | WNS -38.7 ps at global route, ideal clocks | run r03, commit 88b3f59 |
+| Latency, hit/miss | at most 4 cycles | 4 | bench `test=workload`, commit 426785b |
+| Latency, hit data | at most 5 cycles | 5 | bench `test=workload`, commit 426785b |
+| Latency, trigger to first prefetch | at most 6 cycles | 6 | bench `test=workload`, commit 426785b |
+| Transfers per kilocycle | at least 1000 | 1000 | bench `test=workload`, commit 426785b |
+| Prefetches per kilocycle | at least 1000 | 1000 | bench `test=workload`, commit 426785b |
+| Size | about 48,000 instances | 46,280 synthesized at 24 burst slots | run r03 |
+| Macros | 17, 15,497 um2 | 17, 15,497 um2 | floorplan check |
+| Starting utilization | 52% | 51.95% (outline 287.82 x 143.91 um core) | flow settings, r03 area |
+| SLVT share | at most 25% | 0.1% after placement | run r03 |
+| Routing overflow | 0 | 0 at global route | run r03 |
+| Coverage | 90% lines and branches | 98.65% lines, 97.77% branches | `signoff --only coverage`, commit 88b3f59 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, commit 88b3f59 |
+| Core insertion delay | at most 350 ps | not yet measured on a routed tree | |
+| Core skew | at most 80 ps | not yet measured on a routed tree | |
+| Static IR drop | at most 2% per rail | not yet measured | |
+| Setup and hold, every mode and corner | no negative slack | not yet measured (no routed database) | |
+| DRC and LVS | clean | not yet run | |
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan, clocking and the
+  derived sizes and budgets.
+- `doc/interface.rst`: ports, registers and every ordering rule.
+- `doc/design_review.rst`: review findings and what covers each.
+- `doc/protocol_models.rst`: the Murphi models of the buffer protocol.
+- `doc/integration.rst`: notes for chip integration.
+- `flow/README.md`: the flow's stages and settings.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command),
+OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+KLayout's Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also
+needs Debian's `rumur` and a C compiler.
+
+## Test command
+
+    make check
+
+It runs the reference model's self-test, checks that the bench cases match
+the model, runs `signoff run signoff/fandango.toml --only
+lock,design,bench,mutants,coverage`, the four-state simulation, the flow through
+placement, `signoff run --early` on the placed database and the floorplan
+and scan check, and ends with one line `checks: N passed, N failed`. CI
+(`.ci/run`) calls it.
+
+## Other targets
+
+| Target | What it does |
+| --- | --- |
+| `make synth floorplan place groute` | flow stages into `build/fandango/` |
+| `make cts route final` | clock tree, routing, final database and GDS |
+| `make signoff` | the whole flow, then `signoff run` in full |
+| `make model` | the Murphi models (outside CI) |
+| `make coverage` | bench, mutants and coverage through `signoff` |
+| `make scan_sim clock_report vt_share` | own checks on the latest database |
