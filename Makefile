@@ -43,8 +43,8 @@ ci:
 
 # FULL SIGN-OFF
 
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+signoff:
+	python3 tests/run_signoff.py $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/fandango build/signoff*

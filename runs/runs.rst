@@ -58,3 +58,13 @@ clock tree the clocks are ideal. Area is standard cells and macros.
      - 22,779
      - 49,511
      - r03_slots24_groute
+   * - r04
+     - detailed route (stopped, 1 violation)
+     - -27.5
+     - -0.097
+     - -3.6
+     - 0
+     - 1
+     - 23,636
+     - 55,761
+     - r04_first_route
