@@ -29,11 +29,13 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# Once the tree is built, the SDC measures the mean clock arrival as it is read, so wires need parasitics first.
 proc load_stage {odb} {
   read_libraries
   read_db $odb
-  read_constraints constraints/func.sdc
   set_parasitics
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { estimate_parasitics -placement }
+  read_constraints constraints/func.sdc
   set_dont_use $::env(DONT_USE)
   set_dont_use *_ASAP7_75t_$::env(REPAIR_VT)
 }
@@ -70,12 +72,15 @@ proc restore_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Share of each threshold flavour among the standard cells. Stops the stage when SLVT passes its cap.
+# Share of each threshold flavour among the logic cells, without taps and fill. Stops the stage when SLVT
+# passes its cap.
 proc report_vt_mix {file} {
   set counts [dict create L 0 R 0 SL 0]
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
       dict incr counts $flavour
       incr total
     }
@@ -89,4 +94,52 @@ proc report_vt_mix {file} {
   close $out
   set share [expr {100.0 * [dict get $counts SL] / max($total, 1)}]
   if {$share > $::env(SLVT_MAX_PCT)} { utl::error FLW 4 [format "SLVT is %.1f%% of the cells" $share] }
+}
+
+# Outline, cells and pins as plain boxes for the layout picture
+proc write_boxes {file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out "die [[$block getDieArea] ll] [[$block getDieArea] ur]"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set kind [expr {[$master isBlock] ? "macro" : ([string match TAPCELL* [$master getName]] ? "tap" : "cell")}]
+    set box [$inst getBBox]
+    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$bterm getSigType] eq "SIGNAL"} { puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
+    }
+  }
+  close $out
+}
+
+# Clock arrival at each register and SRAM clock pin, midway between early and late as the SDC measures it, with
+# the spread over all of them at each corner
+proc report_clock_arrivals {file} {
+  set out [open $file w]
+  puts $out [format "%-11s %-5s %6s %8s %8s %8s %8s %8s" clock corner pins min mean max spread macros]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    set macros {}
+    dict for {pin corners} $pins {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+        if {[$master isBlock]} { dict lappend macros $corner [expr {$time * 1e12}] }
+      }
+    }
+    dict for {corner values} $times {
+      set values [lsort -real $values]
+      set range [expr {[dict exists $macros $corner] ? [format "%.1f-%.1f" \
+        [tcl::mathfunc::min {*}[dict get $macros $corner]] [tcl::mathfunc::max {*}[dict get $macros $corner]]] : "-"}]
+      puts $out [format "%-11s %-5s %6d %8.1f %8.1f %8.1f %8.1f %s" $clock $corner [llength $values] [lindex $values 0] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] \
+        [expr {[lindex $values end] - [lindex $values 0]}] $range]
+    }
+  }
+  close $out
 }

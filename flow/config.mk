@@ -1,7 +1,7 @@
 # DESIGN
 DESIGN        ?= fandango
 RTL_FILELIST  ?= rtl/files.f
-BURST_SLOTS   ?= 16
+BURST_SLOTS   ?= 24
 BUILD_DIR     ?= build/fandango
 NUM_THREADS   ?= 8
 
@@ -41,9 +41,10 @@ CLOCK_GATE_MIN_BITS ?= 8
 DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
-# The core is 526 rows by 5260 sites. The die keeps the 2:1 shape around it.
-CORE_WIDTH    ?= 284.04
-CORE_HEIGHT   ?= 142.02
+# The core is 533 rows by 5330 sites, 52% utilization of the synthesized cells (6,021 um2 at
+# 24 burst slots) and the macros (15,497 um2). The die keeps the 2:1 shape around it.
+CORE_WIDTH    ?= 287.82
+CORE_HEIGHT   ?= 143.91
 CORE_MARGIN   ?= 1.08
 MACRO_CHANNEL ?= 11.0
 MACRO_BACK_GAP ?= 2.0
@@ -65,7 +66,29 @@ SETUP_MARGIN  ?= 0
 HOLD_MARGIN   ?= 10
 SLVT_MAX_PCT  ?= 25
 
+# CLOCK TREE
+# Cluster size and diameter and the distance between buffers (sinks, um, um) are left to the tree builder when
+# empty. Those settings lowered the insertion delay by up to 40 ps but spread the registers' arrivals further.
+CTS_BUFFERS   ?= BUFx16f_ASAP7_75t_$(MAIN_VT)
+CTS_CLUSTER_SIZE ?=
+CTS_CLUSTER_DIAMETER ?=
+CTS_BUFFER_DISTANCE ?=
+CTS_NDR       ?= none
+CTS_SRAM_LATE ?= 20
+CTS_HOLD_MARGIN ?= 10
+HOLD_CELLS    ?= HB*xp67_ASAP7_75t_*
+
 # ROUTING
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 MIN_CLOCK_LAYER   ?= M4
+# The margins cover the last full global route and extraction, which cost up to 19 ps of hold and 5 ps of
+# setup against the repaired estimate, with 35 times the setup TNS.
+ROUTE_SETUP_MARGIN ?= 20
+ROUTE_HOLD_MARGIN ?= 25
+FILL_CELLS    ?= FILLER_ASAP7_75t_$(MAIN_VT) FILLERxp5_ASAP7_75t_$(MAIN_VT)
+
+# FINAL
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS      := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fake.*

@@ -19,18 +19,23 @@ export SYNTH_ARGS ADDER_MAP SYNTH_PERIOD CLOCK_GATE CLOCK_GATE_MIN_BITS DONT_USE
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_CHANNEL MACRO_BACK_GAP MACRO_HALO PIN_STEPPING
 export TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FABRIC_CHAINS SCAN_SYNC_FIRST
 export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN HOLD_MARGIN SLVT_MAX_PCT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS CTS_NDR CTS_HOLD_MARGIN
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_LATE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+export FILL_CELLS HOLD_CELLS
 
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 PIN_FILES  := flow/pins/south_stepping1.txt flow/pins/south_stepping2.txt flow/pins/west.txt
 COMMON_TCL := flow/common.tcl
 
-.PHONY: synth floorplan place groute FORCE
+.PHONY: synth floorplan place groute cts route final FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 groute: $(BUILD_DIR)/3_groute.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
 
 # STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so that a fresh checkout reruns nothing.
@@ -61,6 +66,25 @@ $(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/3_place.odb
 	  $(BUILD_DIR)/3_place.odb \
 	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/3_place.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) "CTS_BUFFERS=$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_NDR=$(CTS_NDR) \
+	  CTS_SRAM_LATE=$(CTS_SRAM_LATE) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" \
+	  SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(STAMPS)/route.sha: FORCE $(BUILD_DIR)/4_cts.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/route.tcl flow/droute.tcl $(FUNC_SDC) $(BUILD_DIR)/4_cts.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+	  "HOLD_CELLS=$(HOLD_CELLS)" REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) "FILL_CELLS=$(FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(STAMPS)/final.sha: FORCE $(BUILD_DIR)/5_route.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/final.tcl flow/stream.py flow/picture.py $(FUNC_SDC) \
+	  $(BUILD_DIR)/5_route.odb $(KLAYOUT_TECH) $(CELL_GDS) \
+	  --set NUM_THREADS=$(NUM_THREADS) "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"
 
 # SYNTHESIS
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -96,3 +120,28 @@ $(BUILD_DIR)/3_groute.odb: $(STAMPS)/groute.sha
 	$(call OPENROAD_TCL,3_4_groute) flow/groute.tcl
 	$(call TIME,3_5_picture) $(KLAYOUT_PYTHON) flow/picture.py $(BUILD_DIR)/3_groute.boxes $(REPORTS)/3_groute.png \
 	  > $(LOGS)/3_5_picture.log 2>&1
+
+# CLOCK TREE
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call OPENROAD_TCL,4_1_cts) flow/cts.tcl
+
+# ROUTING
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call OPENROAD_TCL,5_1_groute) flow/route.tcl
+	$(call OPENROAD_TCL,5_2_droute) flow/droute.tcl
+
+# FINAL DATABASE, GDS AND REPORTS
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@ $(BUILD_DIR)/6_final.odb
+	$(call OPENROAD_TCL,6_1_final) flow/final.tcl
+	$(call TIME,6_2_stream) $(KLAYOUT_PYTHON) flow/stream.py $(BUILD_DIR)/6_final.def $@.part --design $(DESIGN) \
+	  --tech $(KLAYOUT_TECH) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(LOGS)/6_2_stream.log 2>&1
+	mv $@.part $@
+	$(call TIME,6_3_picture) $(KLAYOUT_PYTHON) flow/picture.py $(BUILD_DIR)/6_final.boxes $(REPORTS)/6_final.png \
+	  > $(LOGS)/6_3_picture.log 2>&1

@@ -23,20 +23,4 @@ check_constrained groute
 
 write_db $build/3_groute.odb
 
-# Outline, cells and pins as plain boxes for the layout picture
-set block [ord::get_db_block]
-set out [open $build/3_groute.boxes w]
-puts $out "die [[$block getDieArea] ll] [[$block getDieArea] ur]"
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set kind [expr {[$master isBlock] ? "macro" : ([string match TAPCELL* [$master getName]] ? "tap" : "cell")}]
-  set box [$inst getBBox]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    if {[$bterm getSigType] eq "SIGNAL"} { puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
-  }
-}
-close $out
+write_boxes $build/3_groute.boxes

@@ -100,6 +100,12 @@ def first_pin(master):
     return lowest
 
 
+# Macros stacked in a column stand one M4 pitch apart. Abutted, the lowest pin of the upper macro lies 48 nm from
+# the metal of the macro below, which the wide-metal rule wants 72 nm from any wire, so the router could not reach
+# that pin (fakeram7_256x34, M4 spacing). One pitch keeps every pin on its track.
+stack_gap = m4_pitch
+
+
 def place_column(column, pin_edge, mirrored):
     top = core.yMax()
     for inst in column:
@@ -113,7 +119,7 @@ def place_column(column, pin_edge, mirrored):
         inst.setOrient("MY" if mirrored else "R0")
         inst.setLocation(x, y)
         inst.setPlacementStatus("LOCKED")
-        top = y
+        top = y - stack_gap
 
 
 row_bottom = core.yMax() - max(sum(inst.getMaster().getHeight() for inst in column)

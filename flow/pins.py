@@ -93,16 +93,15 @@ def south(name, layer, x):
     return centre
 
 
-# A vertical layer on the west edge is wrong-way: the pin stands on the first track and is reached from
-# the horizontal layer below or above, so its centre goes on that layer's track.
+# A vertical layer on the west edge is wrong-way. The pin is a square of two pitches on the edge, centred on a
+# track of the horizontal layer below, so that the router can land a via on it away from the edge. Pins of one
+# track's width on the first track left the router no path to 15 of these ports (DRT-0255).
 def west(name, layer, y):
     below = tech.getDB().getTech().findRoutingLayer(layer.getRoutingLevel() - 1)
     origin, pitch = track(below, along_x=False)
     centre = snap(die.yMin() + y, origin, pitch)
-    x_origin, _ = track(layer, along_x=True)
-    half = layer.getWidth() // 2
     length = pin_length(layer)
-    make_pin(name, layer, (x_origin - half, centre - length // 2, x_origin + half, centre + length // 2))
+    make_pin(name, layer, (die.xMin(), centre - length // 2, die.xMin() + length, centre + length // 2))
     return centre
 
 

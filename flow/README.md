@@ -1,11 +1,14 @@
 # Implementation flow
 
-The flow takes the RTL of `fandango` through Yosys and OpenROAD on the installed ASAP7 platform, up to global
-routing. The top Makefile includes `flow/flow.mk`, and every stage is run from the repository root:
+The flow takes the RTL of `fandango` through Yosys, OpenROAD and KLayout on the installed ASAP7 platform, from
+synthesis to the final database and GDS. The top Makefile includes `flow/flow.mk`, and every stage is run from
+the repository root:
 
-    make synth floorplan place groute NUM_THREADS=8
+    make final NUM_THREADS=8
 
-Each stage reads the database of the one before and writes its own under `build/fandango/`.
+Each stage reads the database of the one before and writes its own under `build/fandango/`, so a single target
+also builds every stage ahead of it. `groute` is a side branch that judges congestion and timing on the placed
+design, and `cts` starts again from `3_place.odb`.
 
 | Target | Output | Steps |
 |---|---|---|
@@ -13,9 +16,12 @@ Each stage reads the database of the one before and writes its own under `build/
 | `floorplan` | `2_floorplan.odb` | outline and tracks, macro row, pins, scan flops, taps, power grid, checks |
 | `place` | `3_place.odb` | global placement, scan stitching, port buffers, repair, detailed placement |
 | `groute` | `3_groute.odb` | global routing, timing at global-route parasitics, layout picture |
+| `cts` | `4_cts.odb` | clock tree, SRAM clock taps, SDC read again, repair at both corners, detailed placement |
+| `route` | `5_route.odb` | global routing, repair at global-route parasitics, detailed routing, checks, filler cells |
+| `final` | `6_final.odb`, `6_final.gds` | DEF, extraction, reports at both corners, GDS, layout picture |
 
-The intermediate databases (`2_1_init.odb` to `2_5_pdn.odb`, `3_1_global_place.odb`, `3_2_scan.odb`) are kept
-for debugging. Logs and the run time and peak memory of every step are in `logs/`, reports in `reports/`.
+The intermediate databases (`2_1_init.odb` to `2_5_pdn.odb`, `3_1_global_place.odb`, `3_2_scan.odb`,
+`5_1_groute.odb`, `5_2_droute.odb`) are kept for debugging, and so are `6_final.def` and `6_final.spef`. Logs and the run time and peak memory of every step are in `logs/`, reports in `reports/`.
 
 ## Reruns
 
@@ -38,7 +44,9 @@ sides. `CORE_WIDTH` and `CORE_HEIGHT` are the only place where the outline is se
 `flow/macros.py` finds the 17 macros by master and by a pattern on the instance name, and places them in one
 row along the north edge of the core, in facing pairs around 11 um pin channels, with 2 um between the backs
 of the pairs. The row is centred in x. Every macro is placed so that its M4 pins sit on M4 tracks in y and M5
-tracks in x, which puts the top edges 12 nm under the core's top edge (less than one M4 pitch). The 2 um gaps
+tracks in x, which puts the top edges 12 nm under the core's top edge (less than one M4 pitch). Macros stacked in a
+column stand one M4 pitch apart. Abutted, the lowest pin of the upper macro lies 48 nm from the metal of the macro
+below, and the detailed router could not reach it without breaking the 72 nm spacing to wide metal on M4. The 2 um gaps
 get hard placement blockages and the pin channels soft ones, so that global placement keeps logic out of the
 channels while buffers can still go there.
 
@@ -46,7 +54,8 @@ channels while buffers can still go there.
 word starts a group. Each group gets a share of its edge in proportion to its pins, the pins are spread evenly
 over it, and they alternate between M5 and M7. `PIN_STEPPING` selects `south_stepping1.txt` or
 `south_stepping2.txt`. `place_pins` refuses vertical layers on the west edge (PPL-0045), so the script draws
-those pins itself on the first M5 or M7 track, centred on a track of the horizontal layer below.
+those pins itself as squares of two pitches on the edge, centred on a track of the horizontal layer below.
+Pins of one track's width there left the detailed router no path to 15 of the 124 west ports (DRT-0255).
 
 ## Power grid
 
@@ -98,10 +107,66 @@ Both corners are loaded in every OpenROAD step: the slow one (SS, LVT, RVT and S
 one (FF) for hold, each with the macros' typical Liberty. The flow reads `constraints/func.sdc` and then frees
 `scan_en`, so that hold is repaired on the shift paths as well. Reports are written with `scan_en` held at 0
 again, as the SDC has it. SLVT cells are allowed in `repair_timing` only, and a stage fails when they pass
-`SLVT_MAX_PCT` (25%) of the cells. The platform gives M8 and M9 no resistance, so the flow sets them to 8.4e-3
+`SLVT_MAX_PCT` (25%) of the logic cells. The platform gives M8 and M9 no resistance, so the flow sets them to 8.4e-3
 and 8.9e-3, and clock wires are estimated on M5.
 
 Signal routing is M2 to M7, clocks M4 to M7, with the platform's layer adjustment of 0.25.
+
+## Clock tree
+
+`flow/cts.tcl` builds one tree for `core_clk` and one for `fabric_clk` from `3_place.odb`, with BUFx16f in LVT
+and the clock wires estimated on M5. The tree builder puts every sink that is not a register (the 115 clock gates
+and the SRAMs) on a separate macro tree and delays the register tree to balance the gated branches. On that macro
+tree the SRAMs were clocked far ahead of the registers that feed them, so their clock pins are taken off the net
+before the tree is built. Afterwards each SRAM is hung on the register tree two levels above the leaf buffer
+nearest to its clock pins, through a pair of buffers: one beside the tree buffer at the tap and one beside the
+clock pins, which takes the long wire up to the macro row. An SRAM that is still more than `CTS_SRAM_LATE`
+(20 ps) after the mean register arrival at SS moves its tap up one level, at most three times.
+
+With the tree in place the stage sets `::clock_tree_built`, estimates the wires and reads `constraints/func.sdc`
+again, so that the port budgets count from the measured mean arrival. Setup is then repaired at SS and hold at
+FF with a margin of `CTS_HOLD_MARGIN` (10 ps). The HB delay cells, which `DONT_USE` bars with the other xp
+cells, are freed for hold repair only, where each one stands in for several buffers.
+
+The buffer was chosen by the clock arrivals at SS on one placed netlist, over registers and SRAM clock pins,
+with the SRAMs hung as above and before any repair:
+
+| Tree buffer | Earliest (ps) | Mean (ps) | Latest (ps) | Spread (ps) |
+|---|---|---|---|---|
+| BUFx12 | 366 | 407 | 449 | 84 |
+| BUFx16f | 334 | 372 | 415 | 81 |
+| BUFx24 | 364 | 408 | 461 | 97 |
+
+Smaller clusters or a set distance between buffers lowered the mean by up to 40 ps but spread the arrivals
+further, so those settings are left to the tree builder. Non-default rules stay off (`CTS_NDR`), since repair
+after the tree can stop with ODB-0445 when they are applied.
+
+## Routing
+
+`flow/route.tcl` routes `4_cts.odb` globally and stops on any overflow. It repairs slew and capacitance, then
+setup and hold (`ROUTE_HOLD_MARGIN`, 15 ps) with global-route parasitics, legalises the new cells and routes the
+changed nets again. The incremental router prints no congestion table, so a last full global route gives the
+guides for detailed routing and is checked for overflow once more.
+
+`flow/droute.tcl` routes in detail on M2 to M7 and writes `5_2_droute.odb`. The stage stops on any violation
+that the router leaves, and on any antenna violation (the platform has no antenna rules, so this check holds
+the technology LEF only). Filler cells of the main flavour then fill every row, with no decap cells, since
+decaps added after routing can break spacing to the wires.
+
+## Final database and GDS
+
+`flow/final.tcl` writes `6_final.odb` and the DEF before extraction, which drops the router's patches. It
+extracts the parasitics with the platform's rules, which hold one corner, and reads the SPEF once for each timing
+corner. The SDC is read after that, so that the port budgets count from the extracted clock arrival. The reports
+are the worst setup paths at SS and hold paths at FF, WNS and TNS at both corners, clock skew and latency, area,
+cell usage and the Vt mix.
+
+`flow/stream.py` streams the DEF with the platform's KLayout technology and layer map, as the platform's own
+stream script does. The cells that the DEF reader draws from their LEF are emptied and filled from the kit's
+GDS, so every cell stays an instance. The technology file names its LEFs relative to the DEF's folder, so the
+script gives them with their full paths instead. The fakeram macros have no GDS and stay empty black boxes
+(`GDS_ALLOW_EMPTY`). Any other cell without layout stops the stage, and the GDS is written under its final name
+only when the stream is complete.
 
 ## Checks that stop a stage
 
@@ -111,4 +176,8 @@ Signal routing is M2 to M7, clocks M4 to M7, with the platform's layer adjustmen
 - a macro outside the core, off the manufacturing grid or overlapping another;
 - a supply shape or instance not connected to its grid (`check_power_grid` on VDD and VSS);
 - an illegal placement (`check_placement`), once cells are placed;
-- a missing pin, a port in no pin file, or a macro that the patterns do not find exactly once.
+- a missing pin, a port in no pin file, or a macro that the patterns do not find exactly once;
+- SLVT above `SLVT_MAX_PCT` of the logic cells, taps and fill aside;
+- any overflow in global routing, or a router output without its congestion table;
+- a violation left by the detailed router, or an antenna violation;
+- a cell other than the fakeram macros without layout in the GDS.
