@@ -8,33 +8,42 @@ lines that the learned pattern predicts. Prefetched lines return into a
 512-line buffer that answers later demands with their data. The block is
 built flat in ASAP7 at 900 MHz with 17 SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Placed layout of run r03: the macro row along the north edge, cells in the south band](runs/layout.png)
 
 **Status: not signed off.** The open items are listed in `signoff/pending`
 and below.
 
 ## Targets and results
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) | WNS -38.7 ps at global route, ideal clocks | run r03, commit 88b3f59 |
-| Latency, hit/miss | at most 4 cycles | 4 | bench `test=workload`, commit 426785b |
-| Latency, hit data | at most 5 cycles | 5 | bench `test=workload`, commit 426785b |
-| Latency, trigger to first prefetch | at most 6 cycles | 6 | bench `test=workload`, commit 426785b |
-| Transfers per kilocycle | at least 1000 | 1000 | bench `test=workload`, commit 426785b |
-| Prefetches per kilocycle | at least 1000 | 1000 | bench `test=workload`, commit 426785b |
-| Size | about 48,000 instances | 46,280 synthesized at 24 burst slots | run r03 |
+| Core clock, setup | 900 MHz (1.111 ns), no negative slack | -27.5 ps WNS, -0.10 ns TNS at global route with the clock tree, SS | r04, 88b3f59 |
+| Hold | no negative slack | -3.6 ps at global route, FF | r04, 88b3f59 |
+| Latency, hit/miss | at most 4 cycles | 4 | bench `test=workload`, 426785b |
+| Latency, hit data | at most 5 cycles | 5 | bench `test=workload`, 426785b |
+| Latency, trigger to first prefetch | at most 6 cycles | 6 | bench `test=workload`, 426785b |
+| Transfers per kilocycle | at least 1000 | 1000 | bench `test=workload`, 426785b |
+| Prefetches per kilocycle | at least 1000 | 1000 | bench `test=workload`, 426785b |
+| Size | about 48,000 instances | 46,263 synthesized at 24 burst slots; 55,761 cells after routing repair | `signoff --only size`; r04 |
 | Macros | 17, 15,497 um2 | 17, 15,497 um2 | floorplan check |
-| Starting utilization | 52% | 51.95% (outline 287.82 x 143.91 um core) | flow settings, r03 area |
-| SLVT share | at most 25% | 0.1% after placement | run r03 |
-| Routing overflow | 0 | 0 at global route | run r03 |
-| Coverage | 90% lines and branches | 98.65% lines, 97.77% branches | `signoff --only coverage`, commit 88b3f59 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, commit 88b3f59 |
-| Core insertion delay | at most 350 ps | not yet measured on a routed tree | |
-| Core skew | at most 80 ps | not yet measured on a routed tree | |
-| Static IR drop | at most 2% per rail | not yet measured | |
-| Setup and hold, every mode and corner | no negative slack | not yet measured (no routed database) | |
-| DRC and LVS | clean | not yet run | |
+| Starting utilization | 52% | 51.95% (core 287.82 x 143.91 um) | flow settings, 05f3bd0 |
+| SLVT share | at most 25% of instances | 0.63% | r04 |
+| Core insertion delay | at most 350 ps | 440 ps mean, 494 ps latest, SS (missed) | r04 |
+| Core skew | at most 80 ps | 104 ps at SS (missed) | r04 |
+| Routing overflow | 0 | 0 | r04 |
+| Router violations | 0 | 1 (M4 spacing at a stacked tag macro; fixed in the floorplan, not yet rerouted) | r04 |
+| Coverage | 90% of lines and branches | 98.65% lines, 97.77% branches | `signoff --only coverage`, 88b3f59 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, 88b3f59 |
+| Equivalence, gate simulation, RTL match | pass | pass on the placed netlist | `signoff --only size,gatesim,equiv,rtl`, 88b3f59 |
+| Crossings and structure | pass | pass on the placed netlist | `signoff --only crossings,structure`, c136735 |
+| Static IR drop | at most 2% per rail | not measured yet (grid estimate 1.1%) | |
+| Setup and hold in both modes, extracted | no negative slack | not measured yet | |
+| DRC, LVS, power | clean | not run yet | |
+
+Measured figures name the run record in `runs/` or the check that gave them.
+The full `signoff run` has not been made: the first detailed route (r04)
+stopped with one router violation, and its fix is in the floorplan but not
+yet routed.
 
 ## Documents
 
