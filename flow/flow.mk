@@ -62,7 +62,7 @@ $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/2_floorplan.odb
 	  REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT)
 
 $(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/3_place.odb
-	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/groute.tcl flow/picture.py $(FUNC_SDC) \
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/groute.tcl flow/named_paths.tcl flow/picture.py $(FUNC_SDC) \
 	  $(BUILD_DIR)/3_place.odb \
 	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)

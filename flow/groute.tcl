@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/named_paths.tcl
 load_stage $build/3_place.odb
 set_routing
 
@@ -19,6 +20,7 @@ report_worst_slack -max >> $reports/groute_timing.txt
 report_worst_slack -min >> $reports/groute_timing.txt
 tee -file $reports/groute_area.txt -quiet {report_design_area}
 report_vt_mix $reports/groute_vt.txt
+report_named_paths $reports/groute_named_paths.rpt
 check_constrained groute
 
 write_db $build/3_groute.odb
