@@ -218,9 +218,13 @@ class Checker:
             top = column[0].getBBox().yMax()
             if not 0 <= core.yMax() - top < m4.getPitch():
                 problems.append(f"column {number} ends {self.um(core.yMax() - top)} um under the core's top edge")
+            # Stacked macros stand at least one M4 pitch apart, so that the pins next to the gap stay
+            # reachable, and less than two, the rest being the snap of the pins to their tracks.
             for upper, lower in zip(column, column[1:]):
-                if upper.getBBox().yMin() - lower.getBBox().yMax() >= m4.getPitch():
-                    problems.append(f"{lower.getName()} does not stand under {upper.getName()}")
+                gap = upper.getBBox().yMin() - lower.getBBox().yMax()
+                if not m4.getPitch() <= gap < 2 * m4.getPitch():
+                    problems.append(f"{lower.getName()} does not stand one M4 pitch under {upper.getName()} "
+                                    f"(gap {self.um(gap)} um)")
         height = core.yMax() - min(inst.getBBox().yMin() for inst in self.macros)
         figures = (f"{len(self.macros)} macros in {len(columns)} columns along the north edge, "
                    f"row {self.um(height)} um high, orientations as planned")
