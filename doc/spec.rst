@@ -281,8 +281,41 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 meshes. Macro
-power pins (M4) are reached by M5 straps over each macro. The IR budget is 2%
-of the supply on each rail.
+power pins (M4) are reached by M5 straps over each macro. M7 carries no
+supply wire; M5 reaches M8 through via stacks where they cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2 rails
+     - 0.018
+     - 0.54
+   * - M5 straps
+     - 0.12
+     - 10.8 (5.4 over macros)
+   * - M6 straps
+     - 0.288
+     - 10.8
+   * - M8 mesh
+     - 0.288
+     - 10.8
+   * - M9 mesh, block pins
+     - 1.6
+     - 10.8
+
+The IR budget is 2% of the supply on each rail, 14 mV at 0.70 V. We size
+the grid for 80 mW: 37 mW in the macros at the powers the limits give (3.0
+mW per 256x128, 2.0 per 256x64, 1.0 per 256x34 and per regfile) and about 43
+mW in the cells, taken as a uniform 3.4 uA/um2, the macros' density, which
+is above the cells'. With the platform's sheet and via resistances the
+estimate is 0.8 mV in the rails, 0.4 mV in the stacks to M5, 2.1 mV along
+the M5 straps, 3.7 mV in the stacks from M5 to M8, 0.6 mV along M8 and
+0.1 mV into M9, 7.7 mV (1.1%) in all. The stacks from M5 to M8 are the
+largest term. This is an estimate; the sign-off analysis at the workload's
+power has not been run yet.
 
 Verification
 ------------
