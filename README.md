@@ -10,8 +10,13 @@ built flat in ASAP7 at 900 MHz with 17 SRAM macros.
 
 ![Placed layout of run r03: the macro row along the north edge, cells in the south band](runs/layout.png)
 
-**Status: not signed off.** The open items are listed in `signoff/pending`
-and below.
+**Status: not signed off.** The RTL, bench, models and constraints are
+complete at full size and pass the function, logic and early checks of the
+sign-off command. The flow reaches detailed routing; no routed database has
+passed the router's checks yet, so the full sign-off run, the GDS and the
+views are still to come, and RTL freeze is not declared. The core clock tree
+misses its insertion and skew limits. The second-stepping ECO is not
+started. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,14 +52,15 @@ yet routed.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan, clocking and the
-  derived sizes and budgets.
-- `doc/interface.rst`: ports, registers and every ordering rule.
-- `doc/design_review.rst`: review findings and what covers each.
-- `doc/protocol_models.rst`: the Murphi models of the buffer protocol.
-- `doc/integration.rst`: notes for chip integration.
-- `flow/README.md`: the flow's stages and settings.
-- `runs/`: the table of runs and a record of each run that decided something.
+| Title | Folder |
+| --- | --- |
+| *Fandango-PFE specification*: floorplan, clocking, sizes and budgets | doc |
+| *Fandango-PFE interface*: ports, registers, ordering rules | doc |
+| *Design review*: findings and what covers each | doc |
+| *Fandango-PFE protocol models*: the Murphi models of the buffer | doc |
+| *Integration notes* | doc |
+| *Implementation flow*: stages and settings | flow |
+| *Runs*: the table of runs and a record of each run that decided something | runs |
 
 ## Tools
 
