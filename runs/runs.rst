@@ -3,7 +3,8 @@ Runs
 
 One row a run that decided something. Setup figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, hold at the fast corner; before the
-clock tree the clocks are ideal. Area is standard cells and macros.
+clock tree the clocks are ideal. Area is standard cells and macros; cells are
+the placed standard cells counted by the flow's threshold-flavour report.
 
 .. list-table::
    :header-rows: 1
