@@ -92,8 +92,8 @@ the test or run that covers it. A cover that has not run yet says so.
      - serious
      - A 256-cycle sweep after reset writes every entry invalid; lookups
        start no burst during it.
-     - Four-state Icarus run (not built yet); bench check that no command
-       follows a trigger in the sweep.
+     - Four-state Icarus run (``make four_state``, which also requires a
+       burst); bench check that no command follows a trigger in the sweep.
    * - R9
      - West-edge pins on M5 and M7 are vertical layers on a vertical edge,
        so ``place_pins`` may refuse them.
@@ -113,8 +113,8 @@ the test or run that covers it. A cover that has not run yet says so.
        to P. Dropped late commands leave slots pending until reset.
      - serious
      - The precharge is advance notice: the scheduler serves every command
-       accepted up to and including P+1. The block withdraws the rest of the
-       bank's commands at P+1 and frees their slots.
+       accepted up to and including P+1. The block offers no command of the
+       bank after P+1 and frees the withdrawn commands' slots at P+2.
      - ``precharge`` run (P+1 rule, no command of the bank offered after
        P+1, withdrawn slots reusable).
    * - S2
@@ -123,7 +123,9 @@ the test or run that covers it. A cover that has not run yet says so.
        becomes the trigger with the wrong offset.
      - serious
      - A four-entry early queue holds demands to rows that are not open and
-       replays them in order after the matching activate.
+       replays them in order after the matching activate. A precharge drops
+       only the entries of the row that closes, so a demand that missed the
+       open row still triggers after the scheduler reopens the bank.
      - ``early`` run: opening demand triggers with its own offset, order of
        several early demands, overflow and precharge drop counted.
    * - S3
