@@ -74,7 +74,7 @@ CTS_CLUSTER_SIZE ?=
 CTS_CLUSTER_DIAMETER ?=
 CTS_BUFFER_DISTANCE ?=
 CTS_NDR       ?= none
-CTS_SRAM_LATE ?= 20
+CTS_SRAM_LATE ?= 0
 CTS_HOLD_MARGIN ?= 10
 HOLD_CELLS    ?= HB*xp67_ASAP7_75t_*
 
@@ -82,11 +82,14 @@ HOLD_CELLS    ?= HB*xp67_ASAP7_75t_*
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 MIN_CLOCK_LAYER   ?= M4
-# The margins cover the last full global route and extraction, which cost up to 19 ps of hold and 5 ps of
-# setup against the repaired estimate, with 35 times the setup TNS.
-ROUTE_SETUP_MARGIN ?= 20
-ROUTE_HOLD_MARGIN ?= 25
-FILL_CELLS    ?= FILLER_ASAP7_75t_$(MAIN_VT) FILLERxp5_ASAP7_75t_$(MAIN_VT)
+# The margins cover the last full global route and extraction, which took up to 24 ps of hold slack and
+# multiplied the setup TNS by 35 against the repaired estimate. Slew and capacitance margins are in percent of
+# the limits: 35 pins came out of extraction up to 23% over the slew limit at SS.
+ROUTE_SETUP_MARGIN ?= 40
+ROUTE_HOLD_MARGIN ?= 20
+ROUTE_SLEW_MARGIN ?= 25
+ROUTE_CAP_MARGIN ?= 20
+FILL_CELLS    ?= $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # FINAL
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -8,24 +8,25 @@ if {![grt::have_routes]} { utl::error FLW 32 "5_1_groute.odb holds no global rou
 utl::teeStringBegin
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set text [utl::teeStringEnd]
-write_db $build/5_2_droute.odb
 
 # CHECKS
+# A failed database is kept under its own name, so that the next stage never starts from it.
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
 if {![llength $counts]} { utl::error FLW 33 "the detailed router reported no violation count" }
 set violations [lindex $counts end]
 set out [open $reports/route_violations.txt w]
 puts $out "violations $violations"
 close $out
-if {$violations != 0} { utl::error FLW 34 "$violations routing violations remain, see $reports/route_drc.rpt" }
+if {$violations != 0} {
+  write_db $build/5_2_droute_failed.odb
+  utl::error FLW 34 "$violations routing violations remain, see $reports/route_drc.rpt"
+}
 
 # The platform has no antenna rules, so this only confirms that nothing in the technology LEF is broken.
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
-if {$antennas != 0} { utl::error FLW 35 "$antennas nets break antenna rules" }
+if {$antennas != 0} {
+  write_db $build/5_2_droute_failed.odb
+  utl::error FLW 35 "$antennas nets break antenna rules"
+}
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $build/5_route.odb
+write_db $build/5_2_droute.odb

@@ -21,6 +21,7 @@ export TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FABRIC_CHAINS SCAN_SYNC_FIRST
 export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN HOLD_MARGIN SLVT_MAX_PCT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS CTS_NDR CTS_HOLD_MARGIN
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_LATE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+export ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 export FILL_CELLS HOLD_CELLS
 
 FUNC_SDC   := constraints/func.sdc
@@ -78,8 +79,13 @@ $(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb
 $(STAMPS)/route.sha: FORCE $(BUILD_DIR)/4_cts.odb
 	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/route.tcl flow/droute.tcl $(FUNC_SDC) $(BUILD_DIR)/4_cts.odb \
 	  --set NUM_THREADS=$(NUM_THREADS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
-	  "HOLD_CELLS=$(HOLD_CELLS)" REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) "FILL_CELLS=$(FILL_CELLS)" \
+	  ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" \
+	  REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(STAMPS)/fill.sha: FORCE $(BUILD_DIR)/5_2_droute.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/fill.tcl $(BUILD_DIR)/5_2_droute.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) "FILL_CELLS=$(FILL_CELLS)"
 
 $(STAMPS)/final.sha: FORCE $(BUILD_DIR)/5_route.odb
 	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/final.tcl flow/stream.py flow/picture.py $(FUNC_SDC) \
@@ -128,11 +134,17 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call OPENROAD_TCL,4_1_cts) flow/cts.tcl
 
 # ROUTING
-$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
+# Detailed routing is most of the run, so filler cells are a step of their own.
+$(BUILD_DIR)/5_2_droute.odb: $(STAMPS)/route.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@
 	$(call OPENROAD_TCL,5_1_groute) flow/route.tcl
 	$(call OPENROAD_TCL,5_2_droute) flow/droute.tcl
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/fill.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@
+	$(call OPENROAD_TCL,5_3_fill) flow/fill.tcl
 
 # FINAL DATABASE, GDS AND REPORTS
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha

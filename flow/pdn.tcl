@@ -35,7 +35,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_64x64} \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+# The macros' supply pins are M4 stripes across them. With 0.12 um straps every 5.4 um over them, the register
+# files dropped 35 mV (5%) in sign-off, well over the 14 mV of the budget.
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}

@@ -93,15 +93,17 @@ def south(name, layer, x):
     return centre
 
 
-# A vertical layer on the west edge is wrong-way. The pin is a square of two pitches on the edge, centred on a
-# track of the horizontal layer below, so that the router can land a via on it away from the edge. Pins of one
-# track's width on the first track left the router no path to 15 of these ports (DRT-0255).
+# A vertical layer on the west edge is wrong-way. The pin reaches three widths into the die, over the first two
+# tracks, and is centred on a track of the horizontal layer below, so that the router can land a via on it away
+# from the edge. Pins of one width on the first track left the router no path to 15 of these ports (DRT-0255).
+# The width across must be an odd multiple of the layer's width (M5.W.3 and M7.W.3 in the platform's deck).
 def west(name, layer, y):
     below = tech.getDB().getTech().findRoutingLayer(layer.getRoutingLevel() - 1)
     origin, pitch = track(below, along_x=False)
     centre = snap(die.yMin() + y, origin, pitch)
     length = pin_length(layer)
-    make_pin(name, layer, (die.xMin(), centre - length // 2, die.xMin() + length, centre + length // 2))
+    make_pin(name, layer,
+             (die.xMin(), centre - length // 2, die.xMin() + 3 * layer.getWidth(), centre + length // 2))
     return centre
 
 

@@ -24,7 +24,7 @@ global_route_clean $reports/route_overflow.txt -verbose
 # REPAIR
 free_scan_enable
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

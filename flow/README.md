@@ -21,7 +21,8 @@ design, and `cts` starts again from `3_place.odb`.
 | `final` | `6_final.odb`, `6_final.gds` | DEF, extraction, reports at both corners, GDS, layout picture |
 
 The intermediate databases (`2_1_init.odb` to `2_5_pdn.odb`, `3_1_global_place.odb`, `3_2_scan.odb`,
-`5_1_groute.odb`, `5_2_droute.odb`) are kept for debugging, and so are `6_final.def` and `6_final.spef`. Logs and the run time and peak memory of every step are in `logs/`, reports in `reports/`.
+`5_1_groute.odb`, `5_2_droute.odb`) are kept for debugging, and so are `6_final.def` and `6_final.spef`. Logs
+and the run time and peak memory of every step are in `logs/`, reports in `reports/`.
 
 ## Reruns
 
@@ -44,11 +45,11 @@ sides. `CORE_WIDTH` and `CORE_HEIGHT` are the only place where the outline is se
 `flow/macros.py` finds the 17 macros by master and by a pattern on the instance name, and places them in one
 row along the north edge of the core, in facing pairs around 11 um pin channels, with 2 um between the backs
 of the pairs. The row is centred in x. Every macro is placed so that its M4 pins sit on M4 tracks in y and M5
-tracks in x, which puts the top edges 12 nm under the core's top edge (less than one M4 pitch). Macros stacked in a
-column stand one M4 pitch apart. Abutted, the lowest pin of the upper macro lies 48 nm from the metal of the macro
-below, and the detailed router could not reach it without breaking the 72 nm spacing to wide metal on M4. The 2 um gaps
-get hard placement blockages and the pin channels soft ones, so that global placement keeps logic out of the
-channels while buffers can still go there.
+tracks in x, which puts the top edges 12 nm under the core's top edge (less than one M4 pitch). Macros stacked
+in a column stand one M4 pitch apart. Abutted, the lowest pin of the upper macro lies 48 nm from the metal of the
+macro below, and the detailed router could not reach it without breaking the 72 nm spacing to wide metal on M4.
+The 2 um gaps get hard placement blockages and the pin channels soft ones, so that global placement keeps logic
+out of the channels while buffers can still go there.
 
 `flow/pins.py` places the pins from the data files in `flow/pins/`, one port bit a line. A comment line of one
 word starts a group. Each group gets a share of its edge in proportion to its pins, the pins are spread evenly
@@ -62,7 +63,7 @@ Pins of one track's width there left the detailed router no path to 15 of the 12
 | Layer | Use | Width (um) | Pitch (um) |
 |---|---|---|---|
 | M1, M2 | rails | 0.018 | 0.54 |
-| M5 | straps, and over each macro | 0.12 | 10.8 (5.4 over macros) |
+| M5 | straps, and over each macro | 0.12 (0.216 over macros) | 10.8 (2.7 over macros) |
 | M6 | straps | 0.288 | 10.8 |
 | M8 | mesh, midway between the M6 straps | 0.288 | 10.8 |
 | M9 | mesh, block pins | 1.6 | 10.8 |
@@ -87,6 +88,11 @@ for V6 and V7, 6.3 ohm for V8).
 
 The M9 straps are the block pins, so the feed is taken as ideal there. The via stacks from M5 to M8 are the
 largest term and the first to widen if the budget tightens.
+
+The uniform model holds for the cells, which dropped 10 mV (1.5%) in sign-off at 102 mW. A macro draws its
+current through the M4 supply stripes across it, and with straps of 0.12 um every 5.4 um over them the register
+files dropped 35 mV (5%). The straps over the macros are therefore 0.216 um wide every 2.7 um. Their width is an
+odd multiple of the M5 width, as the platform's deck requires (M5.W.3).
 
 ## Scan
 
@@ -120,8 +126,10 @@ and the SRAMs) on a separate macro tree and delays the register tree to balance 
 tree the SRAMs were clocked far ahead of the registers that feed them, so their clock pins are taken off the net
 before the tree is built. Afterwards each SRAM is hung on the register tree two levels above the leaf buffer
 nearest to its clock pins, through a pair of buffers: one beside the tree buffer at the tap and one beside the
-clock pins, which takes the long wire up to the macro row. An SRAM that is still more than `CTS_SRAM_LATE`
-(20 ps) after the mean register arrival at SS moves its tap up one level, at most three times.
+clock pins, which takes the long wire up to the macro row. An SRAM that is still clocked more than
+`CTS_SRAM_LATE` (0 ps) after the mean register arrival at SS moves its tap up one level, at most three times. The
+fakeram inputs need 50 ps of hold, and an SRAM clocked after its registers made them the last hold misses after
+extraction, so the SRAMs are clocked at or a little before the mean.
 
 With the tree in place the stage sets `::clock_tree_built`, estimates the wires and reads `constraints/func.sdc`
 again, so that the port budgets count from the measured mean arrival. Setup is then repaired at SS and hold at
@@ -144,22 +152,31 @@ after the tree can stop with ODB-0445 when they are applied.
 ## Routing
 
 `flow/route.tcl` routes `4_cts.odb` globally and stops on any overflow. It repairs slew and capacitance, then
-setup and hold (`ROUTE_HOLD_MARGIN`, 15 ps) with global-route parasitics, legalises the new cells and routes the
-changed nets again. The incremental router prints no congestion table, so a last full global route gives the
-guides for detailed routing and is checked for overflow once more.
+setup and hold with global-route parasitics, legalises the new cells and routes the changed nets again. The
+incremental router prints no congestion table, so a last full global route gives the guides for detailed
+routing and is checked for overflow once more. With margins of 0 and 15 ps, that last route and the extraction
+afterwards took the worst hold slack from the repaired 15 ps to -8.6 ps, and the setup TNS from -97 ps at global
+route to -3,395 ps extracted. The repair here therefore aims at margins of `ROUTE_SETUP_MARGIN` (40 ps) and
+`ROUTE_HOLD_MARGIN` (20 ps). A hold margin of 25 ps took 35 of the step's 45 minutes. Slew and capacitance are
+repaired with margins of `ROUTE_SLEW_MARGIN` (25%) and `ROUTE_CAP_MARGIN` (20%) of their limits, since 35 pins
+came out of extraction up to 23% over the slew limit at SS.
 
-`flow/droute.tcl` routes in detail on M2 to M7 and writes `5_2_droute.odb`. The stage stops on any violation
-that the router leaves, and on any antenna violation (the platform has no antenna rules, so this check holds
-the technology LEF only). Filler cells of the main flavour then fill every row, with no decap cells, since
-decaps added after routing can break spacing to the wires.
+`flow/droute.tcl` routes in detail on M2 to M7. It stops on any violation that the router leaves, and on any
+antenna violation (the platform has no antenna rules, so this check holds the technology LEF only), and then
+keeps the database as `5_2_droute_failed.odb`, so that no later step starts from it. Detailed routing is most
+of the run, so the filler cells are a step of their own with its own stamp (`flow/fill.tcl`). Every row is
+filled with FILLER cells of the flavour beside them (the placer stops with DPL-0050 when a flavour has none),
+and with no decap cells, since decaps added after routing can break spacing to the wires.
 
 ## Final database and GDS
 
 `flow/final.tcl` writes `6_final.odb` and the DEF before extraction, which drops the router's patches. It
 extracts the parasitics with the platform's rules, which hold one corner, and reads the SPEF once for each timing
 corner. The SDC is read after that, so that the port budgets count from the extracted clock arrival. The reports
-are the worst setup paths at SS and hold paths at FF, WNS and TNS at both corners, clock skew and latency, area,
-cell usage and the Vt mix.
+are the worst setup paths at SS and hold paths at FF, WNS and TNS at both corners, the clock arrivals at every
+register and SRAM clock pin (insertion delay and spread), clock skew, area, cell usage and the Vt mix.
+`final_summary.txt` gathers the main figures with the overflow and violation counts of the route stage, and
+stops the stage when one of those reports is missing.
 
 `flow/stream.py` streams the DEF with the platform's KLayout technology and layer map, as the platform's own
 stream script does. The cells that the DEF reader draws from their LEF are emptied and filled from the kit's
