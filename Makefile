@@ -3,6 +3,7 @@
 BURST_SLOTS ?= 24
 NUM_THREADS ?= 8
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/fandango.toml
 
 .PHONY: all bench mutants coverage cases early check ci signoff four_state clean
@@ -44,7 +45,7 @@ ci:
 # FULL SIGN-OFF
 
 signoff:
-	python3 tests/run_signoff.py $(SIGNOFF_CORES)
+	python3 tests/run_signoff.py $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/fandango build/signoff*

@@ -4,10 +4,11 @@ import sys
 import time
 
 CORES = sys.argv[1] if len(sys.argv) > 1 else "8"
+SIGNOFF_FLAGS = sys.argv[2:]
 
 STEPS = [
     ("flow to the final database and GDS", ["make", "final"]),
-    ("sign-off command, every check", ["signoff", "run", "signoff/fandango.toml", "-j", CORES]),
+    ("sign-off command, every check", ["signoff", "run", "signoff/fandango.toml", "-j", CORES, *SIGNOFF_FLAGS]),
     ("four-state simulation", ["make", "four_state"]),
     ("floorplan and scan targets", ["make", "floorcheck"]),
     ("scan shift through every chain", ["make", "scan_sim"]),
