@@ -36,8 +36,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_64x64} \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 # The macros' supply pins are M4 stripes across them. With 0.12 um straps every 5.4 um over them, the register
-# files dropped 35 mV (5%) in sign-off, well over the 14 mV of the budget.
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.2
+# files dropped 35 mV (5%) in sign-off, well over the 14 mV of the budget. Straps of 0.216 um gave the M5 to M8
+# stacks M7 pads of 0.192 um, an even multiple of the M7 width, which the deck forbids (M7.W.3). At 0.312 um
+# the pads are 0.288 um.
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}

@@ -63,7 +63,7 @@ Pins of one track's width there left the detailed router no path to 15 of the 12
 | Layer | Use | Width (um) | Pitch (um) |
 |---|---|---|---|
 | M1, M2 | rails | 0.018 | 0.54 |
-| M5 | straps, and over each macro | 0.12 (0.216 over macros) | 10.8 (2.7 over macros) |
+| M5 | straps, and over each macro | 0.12 (0.312 over macros) | 10.8 (2.7 over macros) |
 | M6 | straps | 0.288 | 10.8 |
 | M8 | mesh, midway between the M6 straps | 0.288 | 10.8 |
 | M9 | mesh, block pins | 1.6 | 10.8 |
@@ -91,8 +91,10 @@ largest term and the first to widen if the budget tightens.
 
 The uniform model holds for the cells, which dropped 10 mV (1.5%) in sign-off at 102 mW. A macro draws its
 current through the M4 supply stripes across it, and with straps of 0.12 um every 5.4 um over them the register
-files dropped 35 mV (5%). The straps over the macros are therefore 0.216 um wide every 2.7 um. Their width is an
-odd multiple of the M5 width, as the platform's deck requires (M5.W.3).
+files dropped 35 mV (5%). The straps over the macros are therefore wider and every 2.7 um. Their width is an
+odd multiple of the M5 width, as the platform's deck requires (M5.W.3), and so must be the M7 pads of the via
+stacks from M5 to M8 (M7.W.3). Straps of 0.216 um gave pads of 0.192 um, six M7 widths, which sign-off's DRC
+flagged in run r05; straps of 0.312 um give pads of 0.288 um, nine widths.
 
 ## Scan
 
