@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks {shift_core_clk shift_fabric_clk}]
 # Shift mode holds scan enable and test mode high: every flop loads its scan input and the internal resets
 # follow the reset pins.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds both resets inactive through a shift sequence. Through the test bypass of the reset
+# synchronizers they would otherwise reach the outputs through the flops' reset arcs.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -50,14 +53,6 @@ set_input_delay {*}$fabric -max 4000 [get_ports -filter "direction == input" ahb
 set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$fabric -max 4000 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
-
-# RESETS
-# The resets are static during shift and reach the flops directly through the test bypass of the reset
-# synchronizers, so only a bound on the wire from the pin is kept and hold is not checked.
-set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 4000 -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # CLOCK CROSSINGS
 # Every chain stays in one clock domain. The functional crossings go through two-flop synchronizers or carry
