@@ -68,10 +68,14 @@ SLVT_MAX_PCT  ?= 25
 
 # CLOCK TREE
 # Cluster size and diameter and the distance between buffers (sinks, um, um) are left to the tree builder when
-# empty. Those settings lowered the insertion delay by up to 40 ps but spread the registers' arrivals further.
-CTS_BUFFERS   ?= BUFx16f_ASAP7_75t_$(MAIN_VT)
-CTS_CLUSTER_SIZE ?=
-CTS_CLUSTER_DIAMETER ?=
+# empty. Leaves of 30 sinks within 60 um unload the last tree level over the dense counter block, whose leaf
+# buffers were otherwise the latest. The tree is built of SLVT buffers, which took about 40 ps off the insertion
+# delay for some 300 cells.
+CTS_BUFFERS   ?= BUFx12f_ASAP7_75t_$(REPAIR_VT)
+CTS_GATE      ?= ICGx4_ASAP7_75t_$(REPAIR_VT)
+CTS_GATE_SINKS ?= 48
+CTS_CLUSTER_SIZE ?= 30
+CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUFFER_DISTANCE ?=
 CTS_NDR       ?= none
 CTS_SRAM_LATE ?= 0
@@ -89,6 +93,11 @@ ROUTE_SETUP_MARGIN ?= 40
 ROUTE_HOLD_MARGIN ?= 20
 ROUTE_SLEW_MARGIN ?= 25
 ROUTE_CAP_MARGIN ?= 20
+# Repair on the routed database, with extracted wires
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
 FILL_CELLS    ?= $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # FINAL

@@ -61,6 +61,62 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 20 "$held SRAM clock pins held off the tree"
 
+# CLOCK GATES
+# Synthesis gives each enable one gate, up to 584 registers on one. The tree builder then builds a deep tree
+# below such a gate and delays every other branch to match it. A gate with more than CTS_GATE_SINKS registers
+# is cloned for each further group of them, split by location, and every gate takes the stronger CTS_GATE.
+proc split_by_location {pins limit} {
+  if {[llength $pins] <= $limit} { return [list $pins] }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set placed [lmap pin $pins { list $pin {*}[lrange [$pin getAvgXY] 1 2] }]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
+  set high [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+  return [concat [split_by_location $low $limit] [split_by_location $high $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE)]
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  foreach group [lrange [split_by_location $sinks $::env(CTS_GATE_SINKS)] 1 end] {
+    set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone$clones]
+    set net [odb::dbNet_create $block [$gated getName]_clone$clones]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+utl::info FLW 23 "$clones clock gate clones added"
+detailed_placement
+
 # CLOCK TREE
 set options {}
 foreach {setting flag} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter
