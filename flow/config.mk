@@ -93,9 +93,10 @@ ROUTE_SETUP_MARGIN ?= 40
 ROUTE_HOLD_MARGIN ?= 20
 ROUTE_SLEW_MARGIN ?= 25
 ROUTE_CAP_MARGIN ?= 20
-# Repair on the routed database, with extracted wires
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+# Repair on the routed database, with extracted wires. The stage routes the whole design again after the
+# repair, which moves slack by a few ps; in r06 the routed design stood at -11.5 ps setup and -1.2 ps hold.
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 FILL_CELLS    ?= $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -5,6 +5,21 @@ set_parasitics
 set_routing
 set block [ord::get_db_block]
 
+# The congestion table must show no overflow, else the stage stops; the same check as in the
+# route stage, kept here so that this stage's inputs are its own files.
+proc global_route_clean {report args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set text [utl::teeStringEnd]
+  set out [open $report w]
+  puts $out $text
+  close $out
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $text]
+  if {![llength $totals]} { utl::error FLW 55 "no congestion table in the global router's output, see $report" }
+  set overflow [lindex $totals end]
+  if {$overflow != 0} { utl::error FLW 56 "global routing left an overflow of $overflow, see $report" }
+}
+
 # PARASITICS
 # The repair works on extracted wires, since the last global route and extraction move slack by tens of ps.
 define_process_corner -ext_model_index 0 X
@@ -54,25 +69,27 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 50 "[llength $changed] cells added or resized by the repair"
-global_route -start_incremental
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The wires of every net on a changed cell are removed, so that the detailed router connects them again.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+# ROUTE AGAIN
+# An incremental global route on the routed database (global_route -start_incremental and
+# -end_incremental around the wires of the changed nets) left guides that missed the pins of
+# about 11,000 untouched nets, and the detailed router then crashed (run r06). So the whole
+# design is routed again: a full global route, which must show no overflow, then every signal
+# wire is removed and the detailed router starts from the new guides.
+global_route_clean $reports/repair_overflow.txt -verbose
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::info FLW 51 "[dict size $nets] nets routed again"
-global_route -end_incremental
+utl::info FLW 51 "wires of $removed nets removed"
 
 # DETAILED ROUTE
 utl::teeStringBegin
@@ -87,6 +104,11 @@ close $out
 if {$violations != 0} {
   write_db $build/5_3_repair_failed.odb
   utl::error FLW 53 "$violations routing violations remain after the repair, see $reports/repair_drc.rpt"
+}
+set antennas [check_antennas -report_file $reports/repair_antennas.txt]
+if {$antennas != 0} {
+  write_db $build/5_3_repair_failed.odb
+  utl::error FLW 54 "$antennas nets break antenna rules after the repair"
 }
 
 write_db $build/5_3_repair.odb
