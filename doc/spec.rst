@@ -134,7 +134,7 @@ utilization of 52%, the core is (6,021 + 15,497) / 0.52 = 41,381 um2. As a
 2:1 rectangle on the row grid (0.27 um rows, 0.054 um sites) that is 533
 rows by 5,330 sites, 287.82 by 143.91 um, 51.95% utilization. The die adds
 a margin of 1.08 um above and below and 2.16 um at the sides. This outline
-is fixed at RTL freeze.
+is fixed at RTL freeze, declared at commit 88b3f59.
 
 Floorplan
 ---------

@@ -42,7 +42,8 @@ DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
 # The core is 533 rows by 5330 sites, 52% utilization of the synthesized cells (6,021 um2 at
-# 24 burst slots) and the macros (15,497 um2). The die keeps the 2:1 shape around it.
+# 24 burst slots) and the macros (15,497 um2). The die keeps the 2:1 shape around it. The outline is
+# fixed at RTL freeze (commit 88b3f59).
 CORE_WIDTH    ?= 287.82
 CORE_HEIGHT   ?= 143.91
 CORE_MARGIN   ?= 1.08

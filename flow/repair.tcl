@@ -76,9 +76,11 @@ check_placement -verbose
 # ROUTE AGAIN
 # An incremental global route on the routed database (global_route -start_incremental and
 # -end_incremental around the wires of the changed nets) left guides that missed the pins of
-# about 11,000 untouched nets, and the detailed router then crashed (run r06). So the whole
-# design is routed again: a full global route, which must show no overflow, then every signal
-# wire is removed and the detailed router starts from the new guides.
+# about 11,000 untouched nets, and the detailed router then crashed (run r06). So the detailed
+# route starts again for the whole design: the global router routes the nets that have no wires
+# (those of new and changed cells; the congestion table must show no overflow), the other nets
+# keep the guides stored with them, every signal wire is removed, and the detailed router routes
+# all nets from the guides.
 global_route_clean $reports/repair_overflow.txt -verbose
 set removed 0
 foreach net [$block getNets] {

@@ -69,3 +69,23 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,636
      - 55,761
      - r04_first_route
+   * - r05
+     - GDS, first full sign-off (FAIL: drc, slack, electrical, exceptions)
+     - -20.6
+     - -0.106
+     - -1.35 (SS)
+     - 0
+     - 0 router; 12 sign-off DRC
+     - 23,938
+     - 58,465
+     - r05_first_signoff
+   * - r06
+     - GDS, full sign-off (FAIL: clocks, one item)
+     - +4.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 23,741
+     - 57,268
+     - r06_repair_and_clock_gates

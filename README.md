@@ -8,47 +8,56 @@ lines that the learned pattern predicts. Prefetched lines return into a
 512-line buffer that answers later demands with their data. The block is
 built flat in ASAP7 at 900 MHz with 17 SRAM macros.
 
-![Placed layout of run r03: the macro row along the north edge, cells in the south band](runs/layout.png)
+![Routed layout of run r06: the macro row along the north edge, cells in the south band](runs/layout.png)
 
-**Status: not signed off.** The RTL, bench, models and constraints are
-complete at full size and pass the function, logic and early checks of the
-sign-off command. The flow reaches detailed routing; no routed database has
-passed the router's checks yet, so the full sign-off run, the GDS and the
-views are still to come, and RTL freeze is not declared. The core clock tree
-misses its insertion and skew limits. The second-stepping ECO is not
-started. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** A clean checkout's `make signoff` builds the
+block from RTL to GDS and runs `signoff run` in full in both modes, with the
+own scripts. On run r06 the sign-off command ends `SIGNOFF FAIL` on one
+item: the core clock's skew among the port registers, 56.1 ps against
+55.55 ps. Every other check passes, setup and hold included. The own clock
+report misses the core clock's insertion delay (368 ps against 350) and skew
+(94.5 ps against 80). RTL freeze is declared at commit 88b3f59, with the
+outline of 287.82 by 143.91 um. The second-stepping ECO is not started.
+Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup | 900 MHz (1.111 ns), no negative slack | -27.5 ps WNS, -0.10 ns TNS at global route with the clock tree, SS | r04, 88b3f59 |
-| Hold | no negative slack | -3.6 ps at global route, FF | r04, 88b3f59 |
-| Latency, hit/miss | at most 4 cycles | 4 | bench `test=workload`, 426785b |
-| Latency, hit data | at most 5 cycles | 5 | bench `test=workload`, 426785b |
-| Latency, trigger to first prefetch | at most 6 cycles | 6 | bench `test=workload`, 426785b |
-| Transfers per kilocycle | at least 1000 | 1000 | bench `test=workload`, 426785b |
-| Prefetches per kilocycle | at least 1000 | 1000 | bench `test=workload`, 426785b |
-| Size | about 48,000 instances | 46,263 synthesized at 24 burst slots; 55,761 cells after routing repair | `signoff --only size`; r04 |
-| Macros | 17, 15,497 um2 | 17, 15,497 um2 | floorplan check |
-| Starting utilization | 52% | 51.95% (core 287.82 x 143.91 um) | flow settings, 05f3bd0 |
-| SLVT share | at most 25% of instances | 0.63% | r04 |
-| Core insertion delay | at most 350 ps | 440 ps mean, 494 ps latest, SS (missed) | r04 |
-| Core skew | at most 80 ps | 104 ps at SS (missed) | r04 |
-| Routing overflow | 0 | 0 | r04 |
-| Router violations | 0 | 1 (M4 spacing at a stacked tag macro; fixed in the floorplan, not yet rerouted) | r04 |
-| Coverage | 90% of lines and branches | 98.65% lines, 97.77% branches | `signoff --only coverage`, 88b3f59 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, 88b3f59 |
-| Equivalence, gate simulation, RTL match | pass | pass on the placed netlist | `signoff --only size,gatesim,equiv,rtl`, 88b3f59 |
-| Crossings and structure | pass | pass on the placed netlist | `signoff --only crossings,structure`, c136735 |
-| Static IR drop | at most 2% per rail | not measured yet (grid estimate 1.1%) | |
-| Setup and hold in both modes, extracted | no negative slack | not measured yet | |
-| DRC, LVS, power | clean | not run yet | |
+| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +3.985 ps, sign-off, func and shift, SS | r06, 7ae7ac5 |
+| Hold | no negative slack | +9.64 ps, sign-off | r06, 7ae7ac5 |
+| Latency, hit/miss | at most 4 cycles | 4 | r06 `bench`, 7ae7ac5 |
+| Latency, hit data | at most 5 cycles | 5 | r06 `bench`, 7ae7ac5 |
+| Latency, trigger to first prefetch | at most 6 cycles | 6 | r06 `bench`, 7ae7ac5 |
+| Transfers per kilocycle | at least 1000 | 1000 | r06 `bench`, 7ae7ac5 |
+| Prefetches per kilocycle | at least 1000 | 1000 | r06 `bench`, 7ae7ac5 |
+| Size | about 48,000 instances | 46,263 synthesized at 24 burst slots; 57,268 cells after repair, without fill and taps | r06 `size`, flow report |
+| Macros | 17, 15,497 um2 | 17, 15,497 um2 | r06 `macros` |
+| Starting utilization | 52% | 51.95% (core 287.82 x 143.91 um); 57% after repair | flow settings; r06 |
+| SLVT share | at most 25% of instances | 3.17% | r06, own script |
+| Core insertion delay | at most 350 ps | 368.3 ps latest, SS (missed) | r06, own clock report |
+| Core skew | at most 80 ps | 94.5 ps at SS (missed) | r06, own clock report |
+| Port-register clock skew | sign-off's bar, 55.55 ps | 56.1 ps (missed, 5 of 1,291 registers) | r06 `clocks` |
+| Routing overflow | 0 | 0 | r06 |
+| Router violations, DRC, LVS | clean | clean | r06 `routing`, `drc`, `lvs` |
+| Static IR drop | at most 2% per rail | pass | r06 `ir` |
+| Power | sign-off's bar | 101.41 mW | r06 `power` |
+| Coverage | 90% of lines and branches | pass | r06 `coverage` |
+| Mutants | 26 of 30, 14 of 20 | pass | r06 `mutants` |
+| Equivalence, gate simulation, RTL match, crossings, structure | pass | pass on the routed netlist | r06 |
+| Scan shift through all 16 chains | every chain | pass on the routed netlist | r06, own script |
 
-Measured figures name the run record in `runs/` or the check that gave them.
-The full `signoff run` has not been made: the first detailed route (r04)
-stopped with one router violation, and its fix is in the floorplan but not
-yet routed.
+Measured figures name the run record in `runs/` or the check that gave them;
+r06's database was built by commit 7ae7ac5, and its sign-off record is
+`runs/signoff.csv`. Figures of earlier runs are in the runs table.
+
+## RTL freeze
+
+The RTL is frozen at commit 88b3f59, the last change under `rtl/`. The
+outline fixed at freeze is a core of 287.82 by 143.91 um (533 rows by 5,330
+sites, 2:1 die), sized from the measured synthesis area at 52% utilization
+(*Fandango-PFE specification*, section Sizes). After freeze, an RTL change
+needs a reason from a report, a review row or a failing test.
 
 ## Documents
 
