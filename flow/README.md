@@ -17,7 +17,7 @@ design, and `cts` starts again from `3_place.odb`.
 | `place` | `3_place.odb` | global placement, scan stitching, port buffers, repair, detailed placement |
 | `groute` | `3_groute.odb` | global routing, timing at global-route parasitics, layout picture |
 | `cts` | `4_cts.odb` | clock tree, SRAM clock taps, SDC read again, repair at both corners, detailed placement |
-| `route` | `5_route.odb` | global routing, repair at global-route parasitics, detailed routing, checks, filler cells |
+| `route` | `5_route.odb` | global routing, repair at global-route parasitics, detailed routing and checks (`5_2_droute.odb`); repair on extracted wires and the whole design routed again from the guides (`5_3_repair.odb`); filler cells |
 | `final` | `6_final.odb`, `6_final.gds` | DEF, extraction, reports at both corners, GDS, layout picture |
 
 The intermediate databases (`2_1_init.odb` to `2_5_pdn.odb`, `3_1_global_place.odb`, `3_2_scan.odb`,
