@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                  # twice the planned 48,000 instances
+cells = 48000                  # planned size; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2
@@ -85,6 +85,11 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # GOALS
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: die 292.14 x 146.07 um, core 287.82 x 143.91 um at 52% utilization
+min = 42630
+max = 42716
 
 [[goal]]
 figure = "macro_area_um2"      # all 17 macros: 8 x 256x128, 4 x 256x64, 2 x 256x34, 3 x 64x64
