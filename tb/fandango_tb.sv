@@ -419,6 +419,7 @@ module fandango_tb;
   bit          first_command_seen [64][4];
   int          first_command_edge [64][4];
   int          last_offset [64][4];
+  int          last_reveal [64][4];            // edge of the last command revealed
   bit          check_round_robin = 1'b0;
   int          recent_region [64];             // bank * 4 + region of the last revealed commands
   int          reveals = 0;
@@ -548,6 +549,7 @@ module fandango_tb;
         first_command_seen[b][r] = 1'b0;
         first_command_edge[b][r] = -1;
         last_offset[b][r] = -1;
+        last_reveal[b][r] = -1;
       end
       for (int l = 0; l < 128; l++) begin
         first_demand[b][l] = -1;
@@ -689,6 +691,7 @@ module fandango_tb;
       first_command_seen[b][r] = 1'b0;
       first_command_edge[b][r] = -1;
       last_offset[b][r] = -1;
+      last_reveal[b][r] = -1;
     end
     for (int l = 0; l < 128; l++) begin
       first_demand[b][l] = -1;
@@ -1332,6 +1335,7 @@ module fandango_tb;
     if (int'(address[4:0]) <= last_offset[b][region])
       fail($sformatf("line %h commanded after offset %0d of its burst", address, last_offset[b][region]));
     last_offset[b][region] = int'(address[4:0]);
+    last_reveal[b][region] = x;
     if (check_round_robin) check_turns(b * 4 + region);
 
     // Demanded lines are not prefetched
@@ -2056,6 +2060,9 @@ module fandango_tb;
 
   // CORE RESET ALONE
 
+  bit ctrl_resets_start = 1'b0;
+  bit ctrl_resets_done = 1'b0;
+
   task automatic test_core_reset();
     logic [17:0] rows [4];
     logic [8:0] late_slot;
@@ -2163,7 +2170,76 @@ module fandango_tb;
     repeat (8) @(negedge hclk);
     rst_n = 1'b1;
     wait_sweep();
+
+    // The CTRL accesses run in a process of their own. With line coverage, Verilator split the
+    // code of this process between a fork's set-up and its branches, and the build failed.
+    ctrl_resets_start = 1'b1;
+    wait (ctrl_resets_done);
   endtask
+
+  // CTRL ACCESSES ACROSS A CORE RESET
+
+  task automatic test_ctrl_across_resets();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    realtime drop;                          // when the fabric drops a request on a core reset
+
+    // rst_n falls just after the fabric has first sampled the core's acknowledge of a CTRL
+    // read. The read ends OKAY at the second hclk edge after the fall and returns the value
+    // that the core read before its reset.
+    write_register(ADDR_CTRL, 32'h0000_0051);
+    fork
+      ahb_read(ADDR_CTRL, value, error, waits);
+      begin
+        repeat (2) @(negedge hclk);
+        @(posedge hclk);                  // request up
+        repeat (3) @(posedge clk);        // acknowledged
+        @(posedge hclk);                  // acknowledge sampled
+        #0.3;
+        rst_n = 1'b0;
+      end
+    join
+    if (error) fail("CTRL read acknowledged before rst_n fell answered ERROR");
+    else if (value !== 32'h0000_0051)
+      fail($sformatf("CTRL read acknowledged before rst_n fell gave %h, expected 00000051", value));
+    repeat (8) @(negedge hclk);
+    rst_n = 1'b1;
+    wait_sweep();
+
+    // Short core reset while a CTRL write waits on the crossing. The fabric sees the core in
+    // reset and drops the write's request at the third hclk edge after rst_n falls, and rst_n
+    // rises less than two clk cycles before that. The write is answered ERROR and must not
+    // reach CTRL after the reset.
+    fork
+      ahb_write(ADDR_CTRL, 32'h0000_0061, error, waits);
+      begin
+        repeat (2) @(negedge hclk);
+        drop = $realtime + 2.5 * hclk_period_ns;
+        #0.29;
+        rst_n = 1'b0;
+        forever begin
+          @(posedge clk);
+          if ($realtime + period_ns > drop - 2.0 * period_ns + 0.3 && $realtime + period_ns < drop - 0.3) break;
+        end
+        #0.1;
+        rst_n = 1'b1;
+      end
+    join
+    if (!error) fail("CTRL write across a short core reset answered OKAY");
+    error = 1'b1;
+    for (int poll = 0; poll < 40 && error; poll++) ahb_read(ADDR_CTRL, value, error, waits);
+    if (error) fail("CTRL still answers ERROR long after the short core reset");
+    else if (value !== 32'h0000_0011)
+      fail($sformatf("CTRL is %h after a short core reset during a write to it, expected 00000011", value));
+    wait_sweep();
+  endtask
+
+  initial begin
+    wait (ctrl_resets_start);
+    test_ctrl_across_resets();
+    ctrl_resets_done = 1'b1;
+  end
 
   // The fabric side sees the core in reset from at most two hclk edges after rst_n falls
   // until four after it rises, so a read whose address phase is at edge a sees it from
@@ -2423,6 +2499,133 @@ module fandango_tb;
     void'(push_demand(address, id, 1'b0, due, EXPECT_ANY));
   endtask
 
+  // Reserved operations beside demands that wait behind an early entry of their bank. Neither
+  // needs a lookup, so the trainer keeps its pattern-table cycles and the trigger after the
+  // stream finds the key that the precharge trained.
+  task automatic reserved_beside_training();
+    int close, ticket;
+    int tickets [74];
+
+    activate(1'b0, 5'd4, 18'h44);
+    open_region(1'b0, 5'd4, 18'h44, 2'd2, 5'd3, 10'h0E4, 1'b0, 32'h0000_0F08);
+    activate(1'b1, 5'd24, 18'h124);
+    activate(1'b1, 5'd25, 18'h125);
+    demand(line_address(1'b1, 5'd24, 18'h224, 7'd0), 10'h0E6, 1'b0);
+    wait_quiet();
+
+    close = cycle + 4;
+    ticket = push_event(2'd1, line_address(1'b0, 5'd4, '0, '0), close);
+    for (int n = 1; n <= 72; n++) begin
+      void'(push_event(2'd3, line_address(1'b1, 5'd24, 18'h324, 7'd0), close + n));
+      tickets[n] = push_demand(line_address(1'b1, 5'd24, 18'h324, 7'(32 + n % 32)), 10'(n), 1'b0, close + n,
+                               EXPECT_ANY);
+    end
+    tickets[73] = push_demand(line_address(1'b1, 5'd25, 18'h125, {2'd1, 5'd3}), 10'h0E4, 1'b0, close + 73,
+                              EXPECT_ANY);
+    wait_quiet();
+    if (event_accepted[ticket % RING] != close)
+      fail("precharge beside the reserved operations not accepted at its edge");
+    for (int n = 1; n <= 73; n++)
+      if (demand_accepted[tickets[n] % RING] != close + n)
+        fail($sformatf("demand %0d beside the reserved operations accepted at %0d, planned for %0d", n,
+                       demand_accepted[tickets[n] % RING], close + n));
+    expect_prefetch(57, 1, 32'h0000_0F00, "trigger after a training beside reserved operations");
+
+    activate(1'b1, 5'd24, 18'h224);
+    wait_quiet();
+    precharge(1'b1, 5'd24);
+    precharge(1'b1, 5'd25);
+    wait_cycles(100);
+  endtask
+
+  // Demands on the picks of every burst slot. With a burst in each slot, every burst is served
+  // once in BURST_SLOTS cycles. A demand reaches the line that its burst picks at edge g, and a
+  // second one, accepted at g, the line after the one picked instead. Both lines are left out
+  // and every other line goes. A free cycle follows each pair, so waiting fills never lower
+  // dmd_ready.
+  task automatic demands_on_picks();
+    logic [17:0] rows [BURST_SLOTS / 4];
+    int          bank [BURST_SLOTS];
+    int          region [BURST_SLOTS];
+    int          order [BURST_SLOTS];
+    int          tickets [2 * BURST_SLOTS];
+    int          planned [2 * BURST_SLOTS];
+    int          shift [3] = '{0, 11, 22};
+    int          newest, count;
+
+    activate(1'b0, 5'd5, 18'h55);
+    open_region(1'b0, 5'd5, 18'h55, 2'd0, 5'd0, 10'h0E7, 1'b0, 32'hFFFF_FFFF);
+    wait_quiet();
+    precharge(1'b0, 5'd5);
+    wait_cycles(200);
+
+    // Three bursts share each block of 32 sets. Their offsets are turned against each other, so
+    // that a set is reached by them at least three turns apart and no line is dropped.
+    for (int k = 0; k < BURST_SLOTS / 4; k++) begin
+      rows[k] = row_for_set(1'b1, 5'(16 + k), 2'd0, 8'((k % 2) * 128 + shift[(k / 2) % 3]),
+                            18'h700 + 18'(k) * 18'h100);
+      activate(1'b1, 5'(16 + k), rows[k]);
+    end
+    check_round_robin = 1'b1;
+    for (int j = 0; j < BURST_SLOTS; j++) begin
+      bank[j] = 48 + j / 4;
+      region[j] = j % 4;
+      demand(line_address(1'b1, 5'(16 + j / 4), rows[j / 4], {2'(j % 4), 5'd0}), 10'h0E7, 1'b0);
+    end
+    wait_cycles(BURST_SLOTS + 100);
+
+    // The last BURST_SLOTS commands, one per edge, name every burst once.
+    newest = cycle;
+    count = 0;
+    for (int x = newest - BURST_SLOTS + 1; x <= newest; x++)
+      for (int j = 0; j < BURST_SLOTS; j++)
+        if (last_reveal[bank[j]][region[j]] == x) begin
+          if (count < BURST_SLOTS) order[count] = j;
+          count++;
+        end
+    if (count != BURST_SLOTS) begin
+      fail($sformatf("%0d of %0d bursts had a command in the last %0d edges", count, BURST_SLOTS, BURST_SLOTS));
+      return;
+    end
+
+    // A command shown at x was picked at edge x - 3, and its burst picks again every
+    // BURST_SLOTS edges. The burst of order i is reached 2 + i % 3 turns later.
+    count = 0;
+    for (int round = 0; round < 3; round++)
+      for (int i = round; i < BURST_SLOTS; i += 3) begin
+        int j = order[i];
+        int g = last_reveal[bank[j]][region[j]] - 3 + BURST_SLOTS * (2 + round);
+        int offset = last_offset[bank[j]][region[j]] + 2 + round;
+        if (offset + 2 > 31) begin
+          fail($sformatf("burst of bank %0d region %0d is too far on for the test", bank[j], region[j]));
+          return;
+        end
+        planned[count] = g - 1;
+        tickets[count] = push_demand(line_address(1'b1, 5'(16 + j / 4), rows[j / 4], {2'(region[j]), 5'(offset)}),
+                                     10'(count), 1'b0, g - 1, EXPECT_ANY);
+        planned[count + 1] = g;
+        tickets[count + 1] = push_demand(line_address(1'b1, 5'(16 + j / 4), rows[j / 4],
+                                                      {2'(region[j]), 5'(offset + 2)}), 10'(count + 1), 1'b0, g,
+                                         EXPECT_ANY);
+        count += 2;
+      end
+    wait_quiet();
+    check_round_robin = 1'b0;
+    for (int n = 0; n < count; n++)
+      if (demand_accepted[tickets[n] % RING] != planned[n])
+        fail($sformatf("demand on a pick accepted at %0d, planned for %0d", demand_accepted[tickets[n] % RING],
+                       planned[n]));
+    for (int j = 0; j < BURST_SLOTS; j++) begin
+      logic [31:0] lines = 32'hFFFF_FFFE;
+      for (int o = 1; o < 32; o++)
+        if (first_demand[bank[j]][{2'(region[j]), 5'(o)}] >= 0) lines[o] = 1'b0;
+      expect_prefetch(bank[j], region[j], lines, "burst with demands on its picks");
+    end
+
+    for (int k = 0; k < BURST_SLOTS / 4; k++) precharge(1'b1, 5'(16 + k));
+    wait_cycles(300);
+  endtask
+
   task automatic test_collide();
     logic [17:0] row_w, row_v, row_z, row_a, row_b;
     logic [7:0] target;
@@ -2536,6 +2739,10 @@ module fandango_tb;
     for (int b = 0; b < 9; b++) precharge(1'b1, 5'(b));
     wait_cycles(400);
     check_counters("collisions");
+
+    reserved_beside_training();
+    demands_on_picks();
+    check_counters("reserved operations and demands on picks");
   endtask
 
   // RANDOM TRAFFIC
