@@ -68,25 +68,26 @@ HOLD_MARGIN   ?= 10
 SLVT_MAX_PCT  ?= 25
 
 # CLOCK TREE
-# Cluster size and diameter and the distance between buffers (sinks, um, um) are left to the tree builder when
-# empty. Leaves of 30 sinks within 60 um unload the last tree level over the dense counter block, whose leaf
-# buffers were otherwise the latest. The tree is built of SLVT buffers, which took about 40 ps off the insertion
-# delay for some 300 cells.
+# Every sink hangs on a clock gate, a clone of one or a leaf buffer with at most CTS_LEAF_SINKS sinks, and the
+# tree is built down to those cells. Cluster size and diameter (sinks, um) and the distance between buffers (um)
+# are left to the tree builder when empty. The tree is built of SLVT buffers, which took about 40 ps off the
+# insertion delay for some 300 cells.
 CTS_BUFFERS   ?= BUFx12f_ASAP7_75t_$(REPAIR_VT)
 CTS_GATE      ?= ICGx4_ASAP7_75t_$(REPAIR_VT)
-CTS_GATE_SINKS ?= 48
-CTS_CLUSTER_SIZE ?= 30
-CTS_CLUSTER_DIAMETER ?= 60
+CTS_LEAF_SINKS ?= 16
+CTS_LEAF_BUFFER ?= BUFx6f_ASAP7_75t_$(REPAIR_VT)
+CTS_SRAM_BUFFER ?= BUFx12f_ASAP7_75t_$(REPAIR_VT)
+CTS_CLUSTER_SIZE ?= 10
+CTS_CLUSTER_DIAMETER ?= 25
 CTS_BUFFER_DISTANCE ?=
 CTS_NDR       ?= none
-CTS_SRAM_LATE ?= 0
 CTS_HOLD_MARGIN ?= 10
 HOLD_CELLS    ?= HB*xp67_ASAP7_75t_*
 
 # ROUTING
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
-MIN_CLOCK_LAYER   ?= M4
+MIN_CLOCK_LAYER   ?= M6
 # The margins cover the last full global route and extraction, which took up to 24 ps of hold slack and
 # multiplied the setup TNS by 35 against the repaired estimate. Slew and capacitance margins are in percent of
 # the limits: 35 pins came out of extraction up to 23% over the slew limit at SS.

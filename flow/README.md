@@ -116,40 +116,48 @@ one (FF) for hold, each with the macros' typical Liberty. The flow reads `constr
 `scan_en`, so that hold is repaired on the shift paths as well. Reports are written with `scan_en` held at 0
 again, as the SDC has it. SLVT cells are allowed in `repair_timing` only, and a stage fails when they pass
 `SLVT_MAX_PCT` (25%) of the logic cells. The platform gives M8 and M9 no resistance, so the flow sets them to 8.4e-3
-and 8.9e-3, and clock wires are estimated on M5.
+and 8.9e-3, and clock wires are estimated on M6 and M7 at twice the width.
 
-Signal routing is M2 to M7, clocks M4 to M7, with the platform's layer adjustment of 0.25.
+Signal routing is M2 to M7, clocks M6 to M7, with the platform's layer adjustment of 0.25.
 
 ## Clock tree
 
-`flow/cts.tcl` builds one tree for `core_clk` and one for `fabric_clk` from `3_place.odb`, with BUFx16f in LVT
-and the clock wires estimated on M5. The tree builder puts every sink that is not a register (the 115 clock gates
-and the SRAMs) on a separate macro tree and delays the register tree to balance the gated branches. On that macro
-tree the SRAMs were clocked far ahead of the registers that feed them, so their clock pins are taken off the net
-before the tree is built. Afterwards each SRAM is hung on the register tree two levels above the leaf buffer
-nearest to its clock pins, through a pair of buffers: one beside the tree buffer at the tap and one beside the
-clock pins, which takes the long wire up to the macro row. An SRAM that is still clocked more than
-`CTS_SRAM_LATE` (0 ps) after the mean register arrival at SS moves its tap up one level, at most three times. The
-fakeram inputs need 50 ps of hold, and an SRAM clocked after its registers made them the last hold misses after
-extraction, so the SRAMs are clocked at or a little before the mean.
+`flow/cts.tcl` builds one tree for `core_clk` and one for `fabric_clk` from `3_place.odb`. Left to itself, the
+tree builder builds a tree below each clock gate and one for the ungated registers, then pads the shorter
+branches with delay buffers to match. In run r06 six such buffers (about 117 ps at SS) stood at the root of the
+register tree, and the SRAMs, on a macro tree of their own, were the earliest sinks.
+
+We therefore give every sink the same structure before the tree is built. Each clock gate is cloned for every
+further group of `CTS_LEAF_SINKS` (16) registers, split by location, and the gate and its clones sit at the
+centroid of their groups. The registers on a clock root are grouped the same way behind leaf buffers
+(`CTS_LEAF_BUFFER`), and each SRAM clock pin gets a buffer of its own beside it (`CTS_SRAM_BUFFER`). The tree is
+then built on the two clock roots alone (`-clk_nets`), down to these leaf cells, with clusters of at most 10
+leaf cells within 25 um. No branch needs padding, and the SRAMs arrive with the registers.
+
+Nets of the tree above the leaf cells get the rule `CLOCK_TRUNK`, twice the width with the wide-metal spacing of
+72 nm, and every clock net is routed on M6 and M7 (`MIN_CLOCK_LAYER`). Clock wires are estimated with those
+layers' resistance at twice the width. In r06 the clock nets could route from M4 and were estimated on M5, and
+the routed tree came out about 50 ps later than its estimate.
 
 With the tree in place the stage sets `::clock_tree_built`, estimates the wires and reads `constraints/func.sdc`
 again, so that the port budgets count from the measured mean arrival. Setup is then repaired at SS and hold at
 FF with a margin of `CTS_HOLD_MARGIN` (10 ps). The HB delay cells, which `DONT_USE` bars with the other xp
 cells, are freed for hold repair only, where each one stands in for several buffers.
 
-The buffer was chosen by the clock arrivals at SS on one placed netlist, over registers and SRAM clock pins,
-with the SRAMs hung as above and before any repair:
+The leaf structure was chosen on one placed netlist by the arrivals at SS over registers and SRAM clock pins
+right after the tree, before repair (`reports/cts_arrivals_tree.txt`):
 
-| Tree buffer | Earliest (ps) | Mean (ps) | Latest (ps) | Spread (ps) |
-|---|---|---|---|---|
-| BUFx12 | 366 | 407 | 449 | 84 |
-| BUFx16f | 334 | 372 | 415 | 81 |
-| BUFx24 | 364 | 408 | 461 | 97 |
+| Leaf sinks | Clusters (cells, um) | SRAM buffer | Clock wires estimated | Earliest (ps) | Mean (ps) | Latest (ps) | Spread (ps) |
+|---|---|---|---|---|---|---|---|
+| 24 | 30, 60 | BUFx4f | M5 | 229.4 | 285.1 | 319.7 | 90.3 |
+| 24 | 10, 25 | BUFx4f | M5 | 226.7 | 253.7 | 291.6 | 64.9 |
+| 24 | automatic | BUFx4f | M5 | 228.0 | 253.0 | 304.7 | 76.7 |
+| 24 | 10, 25, buffers every 50 um | BUFx4f | M5 | 241.0 | 258.3 | 320.6 | 79.6 |
+| 24 | 10, 25 | BUFx12f | M6 and M7, twice the width | 199.4 | 215.2 | 248.5 | 49.1 |
+| 16 | 10, 25 | BUFx12f | M6 and M7, twice the width | 200.6 | 213.0 | 237.1 | 36.5 |
 
-Smaller clusters or a set distance between buffers lowered the mean by up to 40 ps but spread the arrivals
-further, so those settings are left to the tree builder. Non-default rules stay off (`CTS_NDR`), since repair
-after the tree can stop with ODB-0445 when they are applied.
+With clusters of 30 within 60 um the tree had a single level above 20 cluster buffers and its wires set the
+delay. The SRAM buffers of BUFx4f were the latest sinks, up to 297 ps.
 
 ## Routing
 
