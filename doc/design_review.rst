@@ -3,7 +3,8 @@ Design review
 
 The implementation plan was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. A
-second review of the plan added S1 to S3. Each row gives the failing case
+second review of the plan added S1 to S3. S4 was found by a bench experiment on
+the frozen RTL. Each row gives the failing case
 found against the plan, its severity, the fix now in the specification, and
 the test or run that covers it. A cover that has not run yet says so.
 
@@ -137,3 +138,14 @@ the test or run that covers it. A cover that has not run yet says so.
        any AHB or handshake logic uses it.
      - Structure of the ``crossings`` check (synchronizer scheme on the
        path); ``core_reset`` run for the response.
+   * - S4
+     - A core reset shorter than about 3 ns (up to 5 ns with the ``hclk``
+       phase) while a CTRL write waits on the crossing answers the write
+       ERROR, and the write still reaches CTRL after the reset. In the
+       experiment CTRL read ``0x61`` where ``0x11`` was expected.
+     - minor
+     - The interface now asks for ``rst_n`` low for at least four ``hclk``
+       cycles. The RTL is frozen and is not changed.
+     - ``core_reset`` run, which checks a short reset just inside the
+       window where the write is dropped. The minimum pulse width is a rule
+       for the neighbour and no test holds it.

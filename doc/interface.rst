@@ -537,6 +537,10 @@ edges after ``rst_n`` falls until four ``hclk`` edges after it rises (two for
 the reset synchronizer, two for the ``sync_cell``). Fabric registers work
 throughout.
 
+``rst_n`` must stay low for at least four ``hclk`` cycles (10 ns). A shorter
+pulse while an AHB write to CTRL waits on the crossing answers the write ERROR
+and can still let it reach CTRL after the reset.
+
 ``hresetn`` alone resets the AHB slave and its half of the register handshake.
 The core domain keeps its configuration and counters and goes on working. An
 access in progress is abandoned. ``ahb_hreadyout`` is 1 during the reset.
