@@ -26,7 +26,8 @@ proc set_parasitics {} {
   # The platform leaves M8 and M9 without resistance, which stops drop analysis. Values from the extraction rules.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
-  # Clock trunks are routed on M6 and M7 at twice the width (rule CLOCK_TRUNK), which halves their resistance.
+  # Clock trunks are routed on M6 and M7 at three times the width (rule CLOCK_TRUNK) and estimated at twice the
+  # width, which leaves the estimate on the slow side.
   # The platform's capacitance of the layer is kept.
   set_wire_rc -clock -h_resistance [expr {1.18619e-2 / 2}] -h_capacitance 1.76146e-1 \
     -v_resistance [expr {1.25311e-2 / 2}] -v_capacitance 1.47030e-1

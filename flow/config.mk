@@ -69,14 +69,18 @@ SLVT_MAX_PCT  ?= 25
 
 # CLOCK TREE
 # Every sink hangs on a clock gate, a clone of one or a leaf buffer with at most CTS_LEAF_SINKS sinks, and the
-# tree is built down to those cells. Cluster size and diameter (sinks, um) and the distance between buffers (um)
-# are left to the tree builder when empty. The tree is built of SLVT buffers, which took about 40 ps off the
+# tree is built down to those cells. A leaf cell whose sinks span more than CTS_LEAF_SPAN (um) is swapped to
+# the wide variant afterwards. Cluster size and diameter (cells, um) and the distance between buffers (um) are
+# left to the tree builder when empty. The tree is built of SLVT buffers, which took about 40 ps off the
 # insertion delay for some 300 cells.
 CTS_BUFFERS   ?= BUFx12f_ASAP7_75t_$(REPAIR_VT)
 CTS_GATE      ?= ICGx4_ASAP7_75t_$(REPAIR_VT)
 CTS_LEAF_SINKS ?= 16
+CTS_LEAF_SPAN ?= 30
 CTS_LEAF_BUFFER ?= BUFx6f_ASAP7_75t_$(REPAIR_VT)
 CTS_SRAM_BUFFER ?= BUFx12f_ASAP7_75t_$(REPAIR_VT)
+CTS_WIDE_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_$(REPAIR_VT)
+CTS_WIDE_GATE ?= ICGx8DC_ASAP7_75t_$(REPAIR_VT)
 CTS_CLUSTER_SIZE ?= 10
 CTS_CLUSTER_DIAMETER ?= 25
 CTS_BUFFER_DISTANCE ?=
@@ -96,11 +100,13 @@ ROUTE_HOLD_MARGIN ?= 20
 ROUTE_SLEW_MARGIN ?= 25
 ROUTE_CAP_MARGIN ?= 20
 # Repair on the routed database, with extracted wires. The stage routes the whole design again after the
-# repair, which moves slack by a few ps; in r06 the routed design stood at -11.5 ps setup and -1.2 ps hold.
+# repair, which moves slack by a few ps; in r06 the routed design stood at -11.5 ps setup and -1.2 ps hold. In r07
+# four scan-enable pins of clock-gate clones came out of that last route 5.6% over the slew limit, so slew and
+# capacitance keep the route stage's margins.
 ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 10
-ECO_SLEW_MARGIN ?= 10
-ECO_CAP_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 25
+ECO_CAP_MARGIN ?= 20
 FILL_CELLS    ?= $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # FINAL

@@ -120,6 +120,30 @@ foreach {setting flag} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAME
 }
 clock_tree_synthesis -clk_nets $roots -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) 0] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr $::env(CTS_NDR) {*}$options
+
+# WIDE LEAVES
+# A leaf group in a sparse region spans up to 90 um, and in run r07 fifteen of its registers saw 71 ps of clock
+# slew at TT, against 60. A leaf cell whose sinks span more than CTS_LEAF_SPAN is swapped to the stronger cell
+# after the tree is built, so that the tree itself is not changed.
+set span [expr {$::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+set wide_buffer [[ord::get_db] findMaster $::env(CTS_WIDE_LEAF_BUFFER)]
+set wide_gate [[ord::get_db] findMaster $::env(CTS_WIDE_GATE)]
+set widened 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(CTS_LEAF_BUFFER) && [string match clkleaf_* [$inst getName]]} {
+    set stronger $wide_buffer
+  } elseif {$master eq $::env(CTS_GATE)} {
+    set stronger $wide_gate
+  } else {
+    continue
+  }
+  set box [[[$inst getFirstOutput] getNet] getTermBBox]
+  if {max([$box dx], [$box dy]) <= $span} continue
+  $inst swapMaster $stronger
+  incr widened
+}
+utl::info FLW 25 "$widened leaf cells with sinks over $::env(CTS_LEAF_SPAN) um swapped to the stronger cell"
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals $reports/cts_arrivals_tree.txt
@@ -145,10 +169,11 @@ optimize_mirroring
 check_placement -verbose
 
 # CLOCK TRUNK RULE
-# Nets of the tree above the leaf cells are routed at twice the width, with the wide-metal spacing of 72 nm.
+# Nets of the tree above the leaf cells are routed at three times the width, with the wide-metal spacing of
+# 72 nm. The deck forbids a width of an even multiple of the minimum (M6.W.3, M7.W.3), so twice is not legal.
 # The leaf nets, driven by the clock gates and leaf buffers, keep the default rule for access to the many
 # register pins.
-create_ndr -name CLOCK_TRUNK -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
+create_ndr -name CLOCK_TRUNK -width {M6 0.096 M7 0.096} -spacing {M6 0.072 M7 0.072}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
