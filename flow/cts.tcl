@@ -69,6 +69,11 @@ set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set sram_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 
 # Clock gates: each one keeps its first group and a clone takes each further group
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} { set scan_enable [[$inst getFirstOutput] getNet] }
+}
 set gates 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -78,8 +83,10 @@ foreach gate [$block getInsts] {
   set groups [split_by_location [sink_pins $gated] $limit]
   $gate setLocation {*}[centroid [lindex $groups 0]]
   incr gates
-  set inputs [dict create]
-  foreach pin {CLK ENA SE} { dict set inputs $pin [[$gate findITerm $pin] getNet] }
+  # A clone's scan enable is taken from the port's input buffer, not from its gate's scan-enable net. On that
+  # net it could lie 100 um from the buffer that drives it, and in r07 four such pins came out of the last route
+  # over the slew limit. On the port buffer's net the route stage's repair buffers them as a group.
+  set inputs [dict create CLK [[$gate findITerm CLK] getNet] ENA [[$gate findITerm ENA] getNet] SE $scan_enable]
   foreach group [lrange $groups 1 end] {
     hang_group $block $gate_master [$gate getName]_clone$clones $group $inputs GCLK
     incr clones
