@@ -89,3 +89,13 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,741
      - 57,268
      - r06_repair_and_clock_gates
+   * - r07
+     - GDS, full sign-off (FAIL: drc, clocks, electrical)
+     - +14.6
+     - 0
+     - +4.2
+     - 0
+     - 0 router; 298 sign-off DRC (M6.W.3, M7.W.3)
+     - 23,531
+     - 55,818
+     - r07_leaf_level_tree
