@@ -13,6 +13,8 @@ all: place
 include flow/flow.mk
 include model/model.mk
 -include tests/checks.mk
+-include eco/eco.mk
+-include flow/views.mk
 
 # FUNCTION
 

@@ -9,10 +9,146 @@ it in the memory controller.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views``: GDS, LEF
-abstract, Liberty timing views at the slow and fast corners (one session a
-corner), the routed netlist, SPEF at each corner and the SDC of each mode.
-Nothing of these is committed; each rebuilds from the checkout.
+``make views`` writes the hand-off views of both steppings from their final
+databases, the first stepping's under ``build/views/fandango`` and the second
+stepping's under ``build/views/fandango_eco``. Nothing of these is committed.
+Every run empties the folder and writes each view again, and a missing
+database, a failing tool or an empty file stops it. The cell is ``fandango``
+in both steppings, so that one set of views replaces the other at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+   * - Layout
+     - ``fandango.gds``
+     - a copy of the stepping's final GDS
+   * - Abstract
+     - ``fandango.lef``
+     - ``write_abstract_lef`` on the final database
+   * - Timing models, SS and FF
+     - ``fandango_ss.lib``, ``fandango_ff.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - Gate netlist
+     - ``fandango.v``
+     - ``write_verilog -include_pwr_gnd``, without taps and filler cells
+   * - Parasitics, SS and FF
+     - ``fandango_ss.spef``, ``fandango_ff.spef``
+     - ``extract_parasitics`` with the platform's rules
+   * - Constraints, functional and shift modes
+     - ``fandango_func.sdc``, ``fandango_shift.sdc``
+     - ``write_sdc`` after reading the stepping's own constraints
+
+The abstract gives the signal pins on M5 and M7 and the M9 straps as the
+``VDD`` and ``VSS`` pins. Its size is the die, 292.14 by 146.07 um.
+
+Each timing model is written in a session that loads only its corner's cell
+libraries (with the macros' typical views), the final database and the
+extracted parasitics. With both corners loaded in one session, the fast model
+is given the slow clock-to-output (397.7 ps on average over the ``clk``
+outputs of run r07, against 239.9 ps written alone and 400.1 ps at SS), which
+hides hold misses at the top. Clocks are propagated, so every arc counts the
+block's own clock insertion, and each clock pin carries that insertion as a
+clock tree path.
+
+The models are written from the functional constraints with the
+``set_driving_cell`` lines taken out, because ``write_timing_model`` adds the
+delay of an input's driving cell to every arc from that input, the clock ports
+included. The driver then counts twice at the top, once in the model and once
+in the top's own netlist. On run r07 the FF model written with the driving
+cells had 12.2 ps more clock insertion at ``clk``, and every hold value at
+``clk`` 9.0 to 10.0 ps higher. Scan enable is left free, as in the flow, so
+that the scan ports have their arcs too. Test mode stays at 0.
+
+Note that the models hold no derate and no clock uncertainty.
+``write_timing_model`` sets the derates aside while it measures, and on run
+r06's placed database a model written with the 5% derates and one written
+without them came out identical. The top applies its own derates and
+uncertainty to the block's arcs, and the extra 5% that the block's constraints
+give the SRAM macros is not in the models. The supply ports, which the tool
+writes as plain inputs, are rewritten as ``pg_pin`` groups with a voltage map,
+as in the kit's cell libraries.
+
+The netlist keeps the supply pins, so that a top that runs LVS with the block
+flattened sees the supply connection of every cell and macro. Taps and filler
+cells are left out, since they have no logic function.
+
+The platform's extraction rules hold one corner, so the SS and FF parasitics
+are the same file. On run r07 the extraction equals the flow's
+``6_final.spef`` apart from its date line.
+
+The constraints are those of the stepping as OpenSTA writes them after reading
+them on the extracted database with both corners loaded. Each port budget then
+names its reference register (the register nearest the mean clock arrival),
+and the files need no helper script, where the constraint files themselves
+source the sign-off's port-budget script.
+
+The second stepping differs from the first in two ways only:
+
+* the ``fill_`` and ``dmd_`` groups trade places at the east end of the south
+  edge, so those pins move in the abstract and the layout;
+* the ``dmd_`` inputs have a budget of 610 ps outside and the ``rsp_`` outputs
+  555 ps, against 445 ps in the first stepping (*Fandango-PFE
+  specification*, section Timing budgets).
+
+The cell, the pin names and directions, the size, the clocks and every other
+constraint are the same.
+
+``make views`` ends with a check of each stepping's views
+(``tests/views_check.py``). It requires the pins of the abstract to equal the
+ports of the netlist, the pins of both timing models and the ports of the
+parasitics, the supply pins to be the M9 straps, the size to equal the die,
+the layout to lie inside it and the constraints to name only existing ports.
+Every clock-to-output arc of the fast model must be at most 80% of the slow
+one's. On run r07 the largest ratio was 64%, and a fast model written with
+both corners loaded came out at 99%. The second stepping's views are then
+compared with the first's, and any difference beyond the two above fails.
+``make views_check-fault`` breaks a linked copy of the views in eight ways and
+requires the check to catch each.
+
+We made the views from copies of run r07's final database, GDS and SPEF. The
+second stepping's database was not built yet, so the same r06 copies stood in
+for it, read with the second stepping's own constraints (``make views
+BASE_DIR=... ECO_DIR=... NUM_THREADS=4``). Both sets passed the check, and the
+comparison reported 43 ``dmd_`` input budgets raised from 445 to 610 ps and
+525 ``rsp_`` output budgets from 445 to 555 ps, with nothing else changed. The
+whole target took 9.7 minutes, about 4.5 for each stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Peak memory (GB)
+   * - extraction
+     - 28
+     - 0.6
+   * - abstract and netlist
+     - 17
+     - 0.9
+   * - timing model, SS
+     - 52
+     - 1.6
+   * - timing model, FF
+     - 55
+     - 1.6
+   * - constraints, functional
+     - 60
+     - 2.3
+   * - constraints, shift
+     - 58
+     - 2.2
+
+The times are those of the first stepping at four threads. The moved pins were
+tried on a second stand-in, an abstract with the pins placed from the second
+stepping's pin file on r06's floorplan, which gave 554 ``fill_`` and 44
+``dmd_`` pins moved and passed. Note that the second stepping's functional
+constraints source the first stepping's file, so the timing models inline
+every sourced project file before the driving cells are taken out, and any
+driving cell that still arrives stops the session. The second stepping's own
+database has not been through ``make views`` yet.
 
 Pins
 ----
