@@ -64,7 +64,7 @@ that the scan ports have their arcs too. Test mode stays at 0.
 
 Note that the models hold no derate and no clock uncertainty.
 ``write_timing_model`` sets the derates aside while it measures, and on run
-r06's placed database a model written with the 5% derates and one written
+r07's placed database a model written with the 5% derates and one written
 without them came out identical. The top applies its own derates and
 uncertainty to the block's arcs, and the extra 5% that the block's constraints
 give the SRAM macros is not in the models. The supply ports, which the tool
@@ -109,7 +109,7 @@ compared with the first's, and any difference beyond the two above fails.
 requires the check to catch each.
 
 We made the views from copies of run r07's final database, GDS and SPEF. The
-second stepping's database was not built yet, so the same r06 copies stood in
+second stepping's database was not built yet, so the same r07 copies stood in
 for it, read with the second stepping's own constraints (``make views
 BASE_DIR=... ECO_DIR=... NUM_THREADS=4``). Both sets passed the check, and the
 comparison reported 43 ``dmd_`` input budgets raised from 445 to 610 ps and
@@ -143,7 +143,7 @@ whole target took 9.7 minutes, about 4.5 for each stepping.
 
 The times are those of the first stepping at four threads. The moved pins were
 tried on a second stand-in, an abstract with the pins placed from the second
-stepping's pin file on r06's floorplan, which gave 554 ``fill_`` and 44
+stepping's pin file on r07's floorplan, which gave 554 ``fill_`` and 44
 ``dmd_`` pins moved and passed. Note that the second stepping's functional
 constraints source the first stepping's file, so the timing models inline
 every sourced project file before the driving cells are taken out, and any
