@@ -129,20 +129,24 @@ register tree, and the SRAMs, on a macro tree of their own, were the earliest si
 
 We therefore give every sink the same structure before the tree is built. Each clock gate is cloned for every
 further group of `CTS_LEAF_SINKS` (16) registers, split by location, and the gate and its clones sit at the
-centroid of their groups. The registers on a clock root are grouped the same way behind leaf buffers
-(`CTS_LEAF_BUFFER`), and each SRAM clock pin gets a buffer of its own beside it (`CTS_SRAM_BUFFER`). The tree is
-then built on the two clock roots alone (`-clk_nets`), down to these leaf cells, with clusters of at most 10
-leaf cells within 25 um. No branch needs padding, and the SRAMs arrive with the registers.
+centroid of their groups. A clone takes its clock and enable from its gate, and its scan enable from the net of
+the `scan_en` input buffer, which the route stage's repair buffers as one net. On its gate's own scan-enable net a
+clone could lie 100 um from the driver. The registers on a clock root are grouped the same way behind leaf
+buffers (`CTS_LEAF_BUFFER`), and each SRAM clock pin gets a buffer of its own beside it (`CTS_SRAM_BUFFER`). The
+tree is then built on the two clock roots alone (`-clk_nets`), down to these leaf cells, with clusters of at most
+10 leaf cells within 25 um. No branch needs padding, and the SRAMs arrive with the registers.
 
-Nets of the tree above the leaf cells get the rule `CLOCK_TRUNK`, twice the width with the wide-metal spacing of
-72 nm, and every clock net is routed on M6 and M7 (`MIN_CLOCK_LAYER`). Clock wires are estimated with those
-layers' resistance at twice the width. In r06 the clock nets could route from M4 and were estimated on M5, and
-the routed tree came out about 50 ps later than its estimate.
+A group in a sparse part of the die can span up to 90 um, and its registers saw up to 71.5 ps of clock slew at
+TT in r07, against 60. After the tree is built, a leaf cell whose sinks span more than `CTS_LEAF_SPAN` (30 um) is
+swapped to `CTS_WIDE_LEAF_BUFFER` or `CTS_WIDE_GATE` (BUFx12f, ICGx8DC). Done before the tree, the swap changed
+the tree builder's clusters and spread the arrivals by 54 to 64 ps in trials, against 33 ps after it.
 
-With the tree in place the stage sets `::clock_tree_built`, estimates the wires and reads `constraints/func.sdc`
-again, so that the port budgets count from the measured mean arrival. Setup is then repaired at SS and hold at
-FF with a margin of `CTS_HOLD_MARGIN` (10 ps). The HB delay cells, which `DONT_USE` bars with the other xp
-cells, are freed for hold repair only, where each one stands in for several buffers.
+Nets of the tree above the leaf cells get the rule `CLOCK_TRUNK`, three times the width with the wide-metal
+spacing of 72 nm, and every clock net is routed on M6 and M7 (`MIN_CLOCK_LAYER`). Twice the width is not legal,
+since the deck forbids an even multiple of the minimum width on M6 and M7. Clock wires are estimated at twice the
+width on those layers, which leaves the estimate on the slow side. In r06 the clock nets could route from M4 and
+were estimated on M5, and the routed tree came out about 50 ps later than its estimate. In r07, with trunks at
+twice the width and the same estimate, it came out within 10 ps of it.
 
 The leaf structure was chosen on one placed netlist by the arrivals at SS over registers and SRAM clock pins
 right after the tree, before repair (`reports/cts_arrivals_tree.txt`):
