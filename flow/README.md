@@ -159,9 +159,17 @@ right after the tree, before repair (`reports/cts_arrivals_tree.txt`):
 | 24 | 10, 25, buffers every 50 um | BUFx4f | M5 | 241.0 | 258.3 | 320.6 | 79.6 |
 | 24 | 10, 25 | BUFx12f | M6 and M7, twice the width | 199.4 | 215.2 | 248.5 | 49.1 |
 | 16 | 10, 25 | BUFx12f | M6 and M7, twice the width | 200.6 | 213.0 | 237.1 | 36.5 |
+| 16, split at 20 um | 10, 25 | BUFx12f | M6 and M7, twice the width | 175.4 | 209.4 | 237.4 | 62.0 |
+| 16, split at 30 um | 10, 25 | BUFx12f | M6 and M7, twice the width | 176.5 | 209.0 | 231.0 | 54.5 |
+| 16, split at 40 um | 10, 25 | BUFx12f | M6 and M7, twice the width | 194.2 | 207.8 | 257.9 | 63.7 |
+| 16, wide leaves swapped after the tree | 10, 25 | BUFx12f | M6 and M7, twice the width | 200.6 | 213.1 | 233.8 | 33.2 |
 
 With clusters of 30 within 60 um the tree had a single level above 20 cluster buffers and its wires set the
 delay. The SRAM buffers of BUFx4f were the latest sinks, up to 297 ps.
+Splitting wide groups before the tree changed the clusters that the tree builder formed, and the top tree's
+arrivals at the leaf cells spread from 151 to 215 ps. Stronger clock gates (ICGx5, ICGx8DC) or smaller groups
+before the tree gave spreads of 33 to 69 ps in the same way, and ICGx5 left the slew of the widest group over the
+limit. The last row is the setting.
 
 ## Routing
 
