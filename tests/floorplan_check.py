@@ -91,12 +91,13 @@ def is_flop(master):
 
 
 class Checker:
-    def __init__(self, block, tech, settings, layer_names, synth_stat):
+    def __init__(self, block, tech, settings, layer_names, synth_stat, south_file=None):
         self.block = block
         self.tech = tech
         self.settings = settings
         self.layer_names = layer_names
         self.synth_stat = synth_stat
+        self.south_file = south_file or f"flow/pins/south_stepping{settings['PIN_STEPPING']}.txt"
         self.microns = block.getDbUnitsPerMicron()
         self.failures = 0
         self.macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -269,7 +270,7 @@ class Checker:
     def pins(self):
         problems = []
         die = self.block.getDieArea()
-        south_file = f"flow/pins/south_stepping{self.settings['PIN_STEPPING']}.txt"
+        south_file = self.south_file
         edges = {"south": read_pin_file(south_file), "west": read_pin_file("flow/pins/west.txt")}
         listed = {}
         for edge, ports in edges.items():
@@ -428,9 +429,10 @@ def main():
     parser.add_argument("--odb", default="build/fandango/3_place.odb")
     parser.add_argument("--synth-stat", default="build/fandango/reports/synth_stat.txt")
     parser.add_argument("--fault", choices=FAULTS)
+    parser.add_argument("--pins", help="south pin file, default the one of PIN_STEPPING")
     args = parser.parse_args()
 
-    for path in (args.odb, args.synth_stat, "flow/config.mk"):
+    for path in (args.odb, args.synth_stat, "flow/config.mk", *([args.pins] if args.pins else [])):
         if not os.path.isfile(path):
             raise CheckFailed(f"{path} is missing")
     layer_names = layer_settings()
@@ -445,7 +447,7 @@ def main():
     if args.fault:
         inject(args.fault, block)
 
-    checker = Checker(block, tech, settings, layer_names, args.synth_stat)
+    checker = Checker(block, tech, settings, layer_names, args.synth_stat, args.pins)
     checks = [("outline", checker.outline), ("utilization", checker.utilization), ("macro row", checker.macro_row),
               ("keep-outs", checker.keepouts), ("pins", checker.pins), ("scan chains", checker.scan_chains),
               ("routing layers", checker.routing_layers)]

@@ -2,34 +2,79 @@
 import subprocess
 import sys
 import time
+from pathlib import Path
 
 CORES = sys.argv[1] if len(sys.argv) > 1 else "8"
 SIGNOFF_FLAGS = sys.argv[2:]
 
+# Each step names the build steps it needs; a step whose build failed is counted as failed and not run.
 STEPS = [
-    ("flow to the final database and GDS", ["make", "final"]),
-    ("sign-off command, every check", ["signoff", "run", "signoff/fandango.toml", "-j", CORES, *SIGNOFF_FLAGS]),
-    ("four-state simulation", ["make", "four_state"]),
-    ("floorplan and scan targets", ["make", "floorcheck"]),
-    ("scan shift through every chain", ["make", "scan_sim"]),
-    ("clock insertion delay and skew", ["make", "clock_report"]),
-    ("SLVT share", ["make", "vt_share"]),
+    ("base", "base flow to the final database and GDS", ["make", "final"], []),
+    ("", "four-state simulation", ["make", "four_state"], []),
+    ("", "sign-off command, fandango", ["signoff", "run", "signoff/fandango.toml", "-j", CORES, *SIGNOFF_FLAGS],
+     ["base"]),
+    ("eco", "second-stepping ECO on the base's final database", ["make", "eco"], ["base"]),
+    ("", "floorplan and scan targets", ["make", "floorcheck"], ["base"]),
+    ("", "scan shift through every chain", ["make", "scan_sim"], ["base"]),
+    ("", "clock insertion delay and skew", ["make", "clock_report"], ["base"]),
+    ("", "SLVT share", ["make", "vt_share"], ["base"]),
+    ("", "sign-off command, fandango_eco",
+     ["signoff", "run", "signoff/fandango_eco.toml", "-j", CORES, *SIGNOFF_FLAGS], ["eco"]),
+    ("", "ECO: frozen clock tree and changed share", ["make", "eco_compare"], ["eco"]),
+    ("", "ECO: floorplan, scan, clock, SLVT and demand-input timing", ["make", "eco_checks"], ["eco"]),
+    ("views", "hand-off views of both revisions", ["make", "views"], ["base", "eco"]),
+    ("", "hand-off views consistent", ["make", "views_check"], ["views"]),
 ]
 
 
+# At most two steps run at once, each with its own log, which is printed when the step ends.
+PARALLEL = 2
+LOGS = Path("build/signoff_logs")
+
+
 def main():
-    results = []
-    for name, command in STEPS:
-        start = time.time()
-        print(f"=== {name}: {' '.join(command)}", flush=True)
-        passed = subprocess.run(command).returncode == 0
-        results.append((name, passed, time.time() - start))
-        print(f"=== {name}: {'PASS' if passed else 'FAIL'} ({time.time() - start:.0f} s)", flush=True)
-        if not passed and name.startswith("flow"):
-            break
-    for name, passed, seconds in results:
+    LOGS.mkdir(parents=True, exist_ok=True)
+    waiting = list(enumerate(STEPS))
+    running = {}
+    results = {}
+    passed_builds = set()
+    failed_builds = set()
+    while waiting or running:
+        for entry in list(waiting):
+            number, (build, name, command, needs) = entry
+            missing = [need for need in needs if need in failed_builds]
+            if missing:
+                waiting.remove(entry)
+                print(f"=== {name}: FAIL, not run because {', '.join(missing)} failed", flush=True)
+                results[number] = (name, False, 0.0)
+                if build:
+                    failed_builds.add(build)
+                continue
+            if len(running) >= PARALLEL or not all(need in passed_builds for need in needs):
+                continue
+            waiting.remove(entry)
+            log = open(LOGS / f"{number:02d}.log", "w")
+            print(f"=== {name}: {' '.join(command)} (started)", flush=True)
+            running[number] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, time.time())
+        for number, (process, log, start) in list(running.items()):
+            if process.poll() is None:
+                continue
+            del running[number]
+            log.close()
+            build, name, command, needs = STEPS[number]
+            passed = process.returncode == 0
+            seconds = time.time() - start
+            results[number] = (name, passed, seconds)
+            print(f"=== {name}: {' '.join(command)}", flush=True)
+            print((LOGS / f"{number:02d}.log").read_text(), end="", flush=True)
+            print(f"=== {name}: {'PASS' if passed else 'FAIL'} ({seconds:.0f} s)", flush=True)
+            if build:
+                (passed_builds if passed else failed_builds).add(build)
+        time.sleep(2)
+    for number in sorted(results):
+        name, passed, seconds = results[number]
         print(f"{'PASS' if passed else 'FAIL'}  {name}  {seconds:.0f} s")
-    failed = sum(1 for _, passed, _ in results if not passed) + len(STEPS) - len(results)
+    failed = sum(1 for _, passed, _ in results.values() if not passed)
     print(f"signoff: {len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

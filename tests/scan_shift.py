@@ -191,9 +191,10 @@ def main():
     parser.add_argument("--odb", help="default: the final database, else the placed one")
     parser.add_argument("--break", dest="fault", choices=("swap", "cut"),
                         help="break the written netlist, so that the run must fail")
+    parser.add_argument("--folder", default=BUILD, help="working folder under the repository")
     args = parser.parse_args()
     os.chdir(ROOT)
-    folder = BUILD + ("_" + args.fault if args.fault else "")
+    folder = args.folder + ("_" + args.fault if args.fault else "")
     os.makedirs(folder, exist_ok=True)
 
     source = args.odb or next((stage for stage in STAGES if os.path.isfile(stage)), STAGES[-1])

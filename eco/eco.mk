@@ -1,0 +1,152 @@
+# SETTINGS
+
+BASE_ODB      ?= build/fandango/6_final.odb
+ECO_BUILD     ?= build/fandango_eco
+ECO_SOUTH_PINS := flow/pins/south_stepping2.txt
+ECO_MOVED_GROUPS := fill dmd
+ECO_SDC       := eco/func.sdc eco/shift.sdc
+ECO_TCL       := flow/common.tcl eco/common.tcl
+# A demand input whose loads lie farther than this from its moved pin gets a repeater at the pin (um).
+ECO_REPEATER_DISTANCE ?= 50
+ECO_REPEATER  ?= BUFx4_ASAP7_75t_$(MAIN_VT)
+export ECO_REPEATER_DISTANCE ECO_REPEATER
+
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_LOGS      := $(ECO_BUILD)/logs
+ECO_REPORTS   := $(ECO_BUILD)/reports
+ECO_TIME       = /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(ECO_LOGS)/$(1).time
+ECO_ENV        = env BUILD_DIR=$(ECO_BUILD)
+ECO_OPENROAD_TCL = $(call ECO_TIME,$(1)) $(ECO_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) \
+  -log $(ECO_LOGS)/$(1).log
+ECO_OPENROAD_PY = $(call ECO_TIME,$(1)) $(ECO_ENV) $(OPENROAD) -python -no_splash -exit -threads $(NUM_THREADS) \
+  -log $(ECO_LOGS)/$(1).log
+ECO_STAMP      = $(PYTHON) flow/stamp.py $@
+
+.PHONY: eco eco_compare
+eco: $(ECO_BUILD)/6_final.gds $(ECO_REPORTS)/eco_interfaces.txt
+
+# STAMPS
+# As in the base flow, a stamp changes only with the content of its inputs.
+$(ECO_STAMPS)/base.sha: FORCE
+	@$(ECO_STAMP) --files eco/eco.mk $(BASE_ODB)
+
+$(ECO_STAMPS)/pins.sha: FORCE $(ECO_BUILD)/0_base.odb
+	@$(ECO_STAMP) --files eco/eco.mk eco/move_pins.py $(ECO_SOUTH_PINS) flow/pins/west.txt $(ECO_BUILD)/0_base.odb \
+	  --set "ECO_MOVED_GROUPS=$(ECO_MOVED_GROUPS)"
+
+$(ECO_STAMPS)/groute.sha: FORCE $(ECO_BUILD)/1_pins.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/groute.tcl $(ECO_BUILD)/1_pins.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(ECO_STAMPS)/repair.sha: FORCE $(ECO_BUILD)/2_groute.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/repair.tcl eco/spef_merge.py $(ECO_SDC) $(FUNC_SDC) \
+	  $(ECO_BUILD)/2_groute.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" \
+	  ECO_REPEATER_DISTANCE=$(ECO_REPEATER_DISTANCE) ECO_REPEATER=$(ECO_REPEATER) \
+	  REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) "DONT_USE=$(DONT_USE)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(ECO_STAMPS)/droute.sha: FORCE $(ECO_BUILD)/3_repair.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/droute.tcl $(ECO_BUILD)/3_repair.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(ECO_STAMPS)/fill.sha: FORCE $(ECO_BUILD)/4_droute.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/fill.tcl $(ECO_BUILD)/4_droute.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) "FILL_CELLS=$(FILL_CELLS)"
+
+$(ECO_STAMPS)/final.sha: FORCE $(ECO_BUILD)/5_route.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/final.tcl flow/stream.py flow/picture.py $(ECO_SDC) $(FUNC_SDC) \
+	  $(ECO_BUILD)/5_route.odb $(KLAYOUT_TECH) $(CELL_GDS) \
+	  --set NUM_THREADS=$(NUM_THREADS) "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"
+
+$(ECO_STAMPS)/interfaces.sha: FORCE $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.gds
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/port_timing.tcl $(ECO_SDC) $(FUNC_SDC) \
+	  $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef \
+	  --set NUM_THREADS=$(NUM_THREADS)
+
+# BASE DATABASE
+$(ECO_BUILD)/0_base.odb: $(ECO_STAMPS)/base.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(BASE_ODB) $@.part
+	mv $@.part $@
+
+# PIN MOVE
+$(ECO_BUILD)/1_pins.odb: $(ECO_STAMPS)/pins.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_OPENROAD_PY,1_pins) eco/move_pins.py $(ECO_BUILD)/0_base.odb $@ --south $(ECO_SOUTH_PINS) \
+	  --west flow/pins/west.txt --move $(ECO_MOVED_GROUPS) --report $(ECO_REPORTS)/eco_pins.txt
+	test -f $@
+
+# GLOBAL ROUTE OF THE MOVED NETS
+$(ECO_BUILD)/2_groute.odb: $(ECO_STAMPS)/groute.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_OPENROAD_TCL,2_groute) eco/groute.tcl
+
+# BUFFERING AND SIZING
+$(ECO_BUILD)/3_repair.odb: $(ECO_STAMPS)/repair.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_OPENROAD_TCL,3_repair) eco/repair.tcl
+
+# DETAILED ROUTE
+$(ECO_BUILD)/4_droute.odb: $(ECO_STAMPS)/droute.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_OPENROAD_TCL,4_droute) eco/droute.tcl
+
+# FILL
+$(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/fill.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_OPENROAD_TCL,5_fill) eco/fill.tcl
+
+# FINAL DATABASE, DEF AND GDS
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/final.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@ $(ECO_BUILD)/6_final.odb
+	$(call ECO_OPENROAD_TCL,6_1_final) eco/final.tcl
+	$(call ECO_TIME,6_2_stream) $(KLAYOUT_PYTHON) flow/stream.py $(ECO_BUILD)/6_final.def $@.part \
+	  --design $(DESIGN) --tech $(KLAYOUT_TECH) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(ECO_LOGS)/6_2_stream.log 2>&1
+	mv $@.part $@
+	$(call ECO_TIME,6_3_picture) $(KLAYOUT_PYTHON) flow/picture.py $(ECO_BUILD)/6_final.boxes \
+	  $(ECO_REPORTS)/6_final.png > $(ECO_LOGS)/6_3_picture.log 2>&1
+
+# INTERFACE TIMING BEFORE AND AFTER
+# The base database is timed with both budgets, the ECO's with the second stepping's, all at SS and FF on
+# extracted wires.
+$(ECO_REPORTS)/eco_interfaces.txt: $(ECO_STAMPS)/interfaces.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_TIME,7_1_before) env PORT_ODB=$(ECO_BUILD)/0_base.odb PORT_SDC=$(FUNC_SDC) \
+	  PORT_SPEF_OUT=$(ECO_BUILD)/0_base.spef PORT_REPORT=$(ECO_REPORTS)/eco_interfaces_base.txt \
+	  PORT_TITLE="base database, first-stepping budgets" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_LOGS)/7_1_before.log eco/port_timing.tcl
+	$(call ECO_TIME,7_2_before) env PORT_ODB=$(ECO_BUILD)/0_base.odb PORT_SDC=eco/func.sdc \
+	  PORT_SPEF=$(ECO_BUILD)/0_base.spef PORT_REPORT=$(ECO_REPORTS)/eco_interfaces_before.txt \
+	  PORT_TITLE="base database, second-stepping budgets" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_LOGS)/7_2_before.log eco/port_timing.tcl
+	$(call ECO_TIME,7_3_after) env PORT_ODB=$(ECO_BUILD)/6_final.odb PORT_SDC=eco/func.sdc \
+	  PORT_SPEF=$(ECO_BUILD)/6_final.spef PORT_REPORT=$(ECO_REPORTS)/eco_interfaces_after.txt \
+	  PORT_TITLE="ECO database, second-stepping budgets" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_LOGS)/7_3_after.log eco/port_timing.tcl
+	cat $(ECO_REPORTS)/eco_interfaces_base.txt $(ECO_REPORTS)/eco_interfaces_before.txt \
+	  $(ECO_REPORTS)/eco_interfaces_after.txt > $@.part
+	mv $@.part $@
+
+# FROZEN CHECK AND CHANGED-CELL SHARE
+# The goal takes placed_cells from the placement check, and the bench goals of the base's limits need the bench.
+# The configuration's folders follow BASE_ODB and ECO_BUILD.
+ECO_CONFIG    ?= signoff/fandango_eco.toml
+ECO_SIGNOFF_VARS = -D base_build=$(patsubst %/,%,$(dir $(BASE_ODB))) -D eco_build=$(ECO_BUILD)
+
+eco_compare:
+	signoff run $(ECO_CONFIG) --only lock,design,bench,frozen,placement,goals -j $(SIGNOFF_CORES) -v \
+	  $(ECO_SIGNOFF_VARS) --out build/signoff_eco_compare
+
+-include tests/eco_checks.mk

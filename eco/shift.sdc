@@ -1,0 +1,2 @@
+# The shift budgets are the same in both steppings.
+source constraints/shift.sdc

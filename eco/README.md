@@ -1,0 +1,131 @@
+# Second-stepping I/O ECO
+
+The second stepping of Fandango-PFE is an ECO on the routed database of the first. Its neighbour orders the
+south edge differently: the `fill_` group moves to the east end and the `dmd_` group takes its place, with the
+bit order of both unchanged. The demand pins move about 135 um west and the fill pins about 11 um east. No
+other pin, macro or clock tree cell moves, and no function changes. The second stepping also budgets two
+interfaces afresh (*Fandango-PFE specification*, section Timing budgets):
+
+| Ports | Budget outside | Left inside (setup) |
+| --- | --- | --- |
+| `dmd_` inputs | 610 ps | 466 ps |
+| `rsp_` outputs | 555 ps | 521 ps |
+
+`eco/func.sdc` reads the base's constraints and sets these two budgets, and `eco/shift.sdc` reads the base's
+shift constraints unchanged.
+
+## Steps
+
+    make eco NUM_THREADS=8
+
+The ECO starts from a copy of `BASE_ODB` (default `build/fandango/6_final.odb`) and writes a database after each
+step under `ECO_BUILD` (default `build/fandango_eco/`). As in the base flow, a step is redone only when the content
+of its inputs changes, and results repeat exactly only at the same `NUM_THREADS`.
+
+| Step | Output | What it does |
+| --- | --- | --- |
+| base | `0_base.odb` | copy of the base's final database |
+| pins | `1_pins.odb` | places every pin by the second stepping's pin file and moves the `fill_` and `dmd_` pins; removes the wires of their nets |
+| groute | `2_groute.odb` | global route of the nets without wires |
+| repair | `3_repair.odb` | repeaters on the demand inputs, buffering and sizing in the cones of the moved and re-budgeted ports, legalisation of the changed cells only, global route of their nets |
+| droute | `4_droute.odb` | detailed route of the whole design from the guides |
+| fill | `5_route.odb` | filler cells |
+| final | `6_final.odb`, `6_final.def`, `6_final.gds` | extraction, reports at both corners, GDS |
+| interfaces | `reports/eco_interfaces.txt` | worst slack of the moved and re-budgeted interfaces on the base and on the ECO |
+
+The pin step computes the position of every pin with the rules of the floorplan's pin script and stops when a
+pin outside the two moving groups would land anywhere but where the base put it.
+
+The repair may change only the combinational cells from the `dmd_` and `fill_` inputs to their first registers
+and from the last registers to the `dmd_`, `fill_` and `rsp_` outputs, and the nets that those cells drive.
+Everything else is marked dont_touch for the repair. It uses the base's margins of its own repair on the routed
+database (`ECO_HOLD_MARGIN`, `ECO_SLEW_MARGIN`, `ECO_CAP_MARGIN`), but for setup the base's margin of its repair
+on estimated wires (`ROUTE_SETUP_MARGIN`, 40 ps), since the new and moved nets carry placement estimates. The port buffers of the
+demand inputs stay east, where the base placed them, so each demand input whose loads lie more than
+`ECO_REPEATER_DISTANCE` (50 um) from its new pin gets a repeater (`ECO_REPEATER`, BUFx4) beside the pin, which
+the repair then sizes and may split. The step stops if a clock tree cell, a flop or a clock gate changed. Cells
+that the repair left alone are LOCKED around `detailed_placement`.
+
+The detailed route removes every signal wire and routes the whole design again from the guides, as the
+base's own repair does. An incremental global route on a routed database read from disk left guides that the
+detailed router could not use, and routing only the changed nets can stop on untouched ones (DRT-1231).
+
+## Reports
+
+| Report | Content |
+| --- | --- |
+| `eco_pins.txt` | every moved pin with its old and new x |
+| `eco_cells.txt` | cells added, resized and moved, by kind |
+| `eco_repair_before.txt`, `eco_repair_after.txt` | interface slack around the repair, on placement estimates for the changed nets |
+| `eco_violations.txt`, `eco_drc.rpt` | detailed router violations |
+| `eco_interfaces.txt` | worst setup (SS) and hold (FF) slack of each interface on extracted wires: base with the first-stepping budgets, base with the second-stepping budgets, ECO |
+| `final_*.txt` | the final reports of the base flow, with the ECO's SDC |
+
+## Sign-off and own checks
+
+`signoff/fandango_eco.toml` holds the base's macros, modes and goals with the ECO's SDC files. Its limits file
+`signoff/fandango_eco.limits.toml` carries the second-stepping port budgets and is included ahead of the base's,
+so that its entries bind for the `dmd_` inputs and the `rsp_` outputs. The `[frozen]` table compares the ECO
+with the base's final database (clock tree, outline, ports, pins, pin order and logic), with the `fill_` and
+`dmd_` pins excepted, and a goal bounds the share of added, resized and moved cells at 4%.
+
+| Target | What it does |
+| --- | --- |
+| `make eco_compare` | frozen check, placement and goals (and the bench, for the goals of the base's limits) |
+| `make eco_checks` | floorplan and scan check with the second stepping's pin order, scan shift through every chain, clock report, SLVT share, setup slack of the `dmd_` inputs at SS on extracted wires |
+| `make eco_checks-fault` | each of those on a broken input, which must fail |
+
+The check targets take `ECO_ODB` (default `$(ECO_BUILD)/6_final.odb`). For a build elsewhere, the signoff
+configuration takes its folders from `-D base_build=... -D eco_build=...`.
+
+## Development runs on the r07 database
+
+We ran the ECO in full at 8 threads on the routed database of run r07 (the base before the fixes of run r08, used
+for development only) into `build/fandango_eco_dev/`, with the repair's setup margin at `ECO_SETUP_MARGIN`
+(15 ps), and then `signoff run signoff/fandango_eco.toml -j 4` on it.
+
+| Step | Time (s) |
+| --- | --- |
+| pins | 4 |
+| groute | 22 |
+| repair | 156 |
+| droute | 1,882 |
+| fill | 18 |
+| final, stream, picture | 115 |
+| interface reports | 212 |
+
+The pin step moved 44 demand pins by 135.6 to 135.7 um west and 554 fill pins by 10.8 um east, and kept the
+other 719 pins in place. The repair put a repeater on each of the 43 demand inputs and changed 129 cells (55
+added, 74 resized, 0.23% of the standard cells). The detailed router left no violation.
+
+| Interface | Base, first-stepping budgets | Base, second-stepping budgets | ECO |
+| --- | --- | --- | --- |
+| `dmd_` inputs, setup at SS (ps) | +103.0 | -62.0 | -11.7 |
+| `dmd_` output, setup at SS (ps) | +98.6 | +98.6 | +44.7 |
+| `fill_` inputs, setup at SS (ps) | +119.9 | +119.9 | +106.5 |
+| `fill_` inputs, hold at FF (ps) | +4.9 | +4.9 | +12.4 |
+| `fill_` output, setup at SS (ps) | +67.3 | +67.3 | +69.1 |
+| `rsp_` outputs, setup at SS (ps) | +272.5 | +162.5 | +156.2 |
+
+The base already misses the new demand budget by 62 ps. The repair brought the demand inputs to +15.1 ps on
+its estimate, and routing and extraction took them to -11.7 ps, so the repair now aims at `ROUTE_SETUP_MARGIN`
+(40 ps) for setup. Sign-off on that run failed slack (-11.5 ps, 15 endpoints, all from `dmd_` inputs), clocks
+(clock-pin slew at TT 69.8 ps against 60, 15 pins; the r07 base itself reads 71.5 ps, 15 pins over, at the same worst pin), drc (280 M6.W.3 and 30 M7.W.3 markers on the sampled windows; the r07 base itself gives 272 and 26 of the same rules) and record (no row
+for the ECO yet). Frozen passed with 55 cells added, 74 resized and 33 moved against 55,873 placed cells, and
+the changed-cell goal with 0.29%. Equivalence, rtl, lvs, routing, gate simulation, power and ir passed.
+
+We then ran the ECO again with the 40 ps setup margin, at 4 threads, into `build/fandango_eco_dev2/` (detailed
+route 3,159 s, the other steps as above). The repair changed 180 cells (89 added, 91 resized). The router left
+no violation, and the final reports read +12.8 ps of setup on the `dmd_` inputs at SS and +8.8 ps of hold at
+FF over the whole design.
+
+| Interface, second-stepping budgets | ECO, 15 ps margin | ECO, 40 ps margin |
+| --- | --- | --- |
+| `dmd_` inputs, setup at SS (ps) | -11.7 | +12.8 |
+| `dmd_` output, setup at SS (ps) | +44.7 | +80.1 |
+| `fill_` inputs, hold at FF (ps) | +12.4 | +11.8 |
+| `rsp_` outputs, setup at SS (ps) | +156.2 | +161.0 |
+
+On the second run `make eco_compare` passed lock, design, bench, placement, frozen and goals (89 added, 91
+resized and 43 moved against 55,907 placed cells, a share of 0.40%), and `make eco_dmd_timing` and
+`make eco_floorcheck` passed. The full sign-off run was not repeated on it.
