@@ -99,3 +99,23 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,531
      - 55,818
      - r07_leaf_level_tree
+   * - r08
+     - GDS, release 1.0, full sign-off of the first stepping (FAIL: drc, one marker)
+     - +13.2
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 1 sign-off DRC (V1.S.2)
+     - 23,561
+     - 56,059
+     - r08_release
+   * - r08 ECO
+     - GDS, second stepping, full sign-off (FAIL: drc, one marker)
+     - +19.4
+     - 0
+     - +7.1
+     - 0
+     - 0 router; 1 sign-off DRC (V1.S.2)
+     - 23,572
+     - 56,125
+     - r08_release

@@ -5,16 +5,36 @@ fandango,bench_hit_latency_cycles,4
 fandango,bench_prefetch_latency_cycles,6
 fandango,bench_prefetches_per_kilocycle,1000
 fandango,bench_transfers_per_kilocycle,1000
-fandango,cell_area_um2,8047.96
+fandango,cell_area_um2,7867.76
 fandango,core_area_um2,41420.2
 fandango,die_area_um2,42672.9
 fandango,excepted_endpoints,298
 fandango,exceptions,15
-fandango,hold_slack_ns,0.00964
+fandango,hold_slack_ns,0.009033
 fandango,max_delays_ns,3
 fandango,period_ns,1.111
-fandango,power_mw,101.41
-fandango,setup_slack_ns,0.003985
+fandango,power_mw,100.931
+fandango,setup_slack_ns,0.0132
 fandango,synth_cells,46263
-fandango,timed_endpoints,38584
-fandango,wire_length_um,613152
+fandango,timed_endpoints,38922
+fandango,wire_length_um,607505
+fandango_eco,bench_cycles,6911
+fandango_eco,bench_data_latency_cycles,5
+fandango_eco,bench_hit_latency_cycles,4
+fandango_eco,bench_prefetch_latency_cycles,6
+fandango_eco,bench_prefetches_per_kilocycle,1000
+fandango_eco,bench_transfers_per_kilocycle,1000
+fandango_eco,cell_area_um2,7878.38
+fandango_eco,changed_cell_share,0.00358129
+fandango_eco,core_area_um2,41420.2
+fandango_eco,die_area_um2,42672.9
+fandango_eco,excepted_endpoints,298
+fandango_eco,exceptions,15
+fandango_eco,hold_slack_ns,0.007105
+fandango_eco,max_delays_ns,3
+fandango_eco,period_ns,1.111
+fandango_eco,power_mw,100.992
+fandango_eco,setup_slack_ns,0.019405
+fandango_eco,synth_cells,46263
+fandango_eco,timed_endpoints,38922
+fandango_eco,wire_length_um,619548

@@ -8,48 +8,56 @@ lines that the learned pattern predicts. Prefetched lines return into a
 512-line buffer that answers later demands with their data. The block is
 built flat in ASAP7 at 900 MHz with 17 SRAM macros.
 
-![Routed layout of run r06: the macro row along the north edge, cells in the south band](runs/layout.png)
+The block is delivered in two revisions. The first stepping (`fandango`) is built by the flow from RTL to
+GDS. The second stepping (`fandango_eco`) moves the `fill_` and `dmd_` pin groups on the south edge and takes
+new budgets on the `dmd_` inputs and `rsp_` outputs. It is a scripted ECO on the first stepping's routed
+database, with the same RTL, netlist function and clock tree.
 
-**Status: not signed off.** A clean checkout's `make signoff` builds the
-block from RTL to GDS and runs `signoff run` in full in both modes, with the
-own scripts. On run r06 the sign-off command ends `SIGNOFF FAIL` on one
-item: the core clock's skew among the port registers, 56.1 ps against
-55.55 ps. Every other check passes, setup and hold included. The own clock
-report misses the core clock's insertion delay (368 ps against 350) and skew
-(94.5 ps against 80). RTL freeze is declared at commit 88b3f59, with the
-outline of 287.82 by 143.91 um. The second-stepping ECO is not started.
+![Second stepping, release run: the macro row along the north edge, cells in the south band, pins on the south and west edges](runs/layout.png)
+
+**Status: not signed off.** Release 1.0 (run r08) built both revisions from an empty build folder and ran
+`signoff run` in full on each. The first stepping ends `SIGNOFF FAIL` on one check of 27: `drc` finds one
+marker of rule V1.S.2 (a via corner spacing that the router's rules do not hold) in the deck's sampled windows.
+Setup, hold, the clock tree, port skew and every other check pass, and every own script passes. The second stepping ends the same way, 27 checks passing and `drc` failing on the same marker at the same place; its frozen check shows the clock tree, outline, ports and other pins unchanged, with 0.36% of the cells changed, and its own scripts pass.
 Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | First stepping (`fandango`) | Second stepping (`fandango_eco`) |
 | --- | --- | --- | --- |
-| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +3.985 ps, sign-off, func and shift, SS | r06, 7ae7ac5 |
-| Hold | no negative slack | +9.64 ps, sign-off | r06, 7ae7ac5 |
-| Latency, hit/miss | at most 4 cycles | 4 | r06 `bench`, 7ae7ac5 |
-| Latency, hit data | at most 5 cycles | 5 | r06 `bench`, 7ae7ac5 |
-| Latency, trigger to first prefetch | at most 6 cycles | 6 | r06 `bench`, 7ae7ac5 |
-| Transfers per kilocycle | at least 1000 | 1000 | r06 `bench`, 7ae7ac5 |
-| Prefetches per kilocycle | at least 1000 | 1000 | r06 `bench`, 7ae7ac5 |
-| Size | about 48,000 instances | 46,263 synthesized at 24 burst slots; 57,268 cells after repair, without fill and taps | r06 `size`, flow report |
-| Macros | 17, 15,497 um2 | 17, 15,497 um2 | r06 `macros` |
-| Starting utilization | 52% | 51.95% (core 287.82 x 143.91 um); 57% after repair | flow settings; r06 |
-| SLVT share | at most 25% of instances | 3.17% | r06, own script |
-| Core insertion delay | at most 350 ps | 368.3 ps latest, SS (missed) | r06, own clock report |
-| Core skew | at most 80 ps | 94.5 ps at SS (missed) | r06, own clock report |
-| Port-register clock skew | sign-off's bar, 55.55 ps | 56.1 ps (missed, 5 of 1,291 registers) | r06 `clocks` |
-| Routing overflow | 0 | 0 | r06 |
-| Router violations, DRC, LVS | clean | clean | r06 `routing`, `drc`, `lvs` |
-| Static IR drop | at most 2% per rail | pass | r06 `ir` |
-| Power | sign-off's bar | 101.41 mW | r06 `power` |
-| Coverage | 90% of lines and branches | pass | r06 `coverage` |
-| Mutants | 26 of 30, 14 of 20 | pass | r06 `mutants` |
-| Equivalence, gate simulation, RTL match, crossings, structure | pass | pass on the routed netlist | r06 |
-| Scan shift through all 16 chains | every chain | pass on the routed netlist | r06, own script |
+| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +19.4 ps, sign-off, SS |
+| Hold | no negative slack | +9.0 ps, sign-off, FF | +7.1 ps, sign-off, FF |
+| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +103.0 ps | +21.0 ps (base with the new budget: -91.9 ps) |
+| Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL |
+| Transfers and prefetches per kilocycle | at least 1000 each | 1000; 1000 (`bench`) | same RTL |
+| Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 66 added, 87 resized, 48 moved of 56,125 (`frozen`) |
+| Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged |
+| Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) |
+| Starting utilization | 52% | 51.2% (sign-off's count); 57% after repair | unchanged |
+| SLVT share | at most 25% of instances | 2.05% | 2.24% |
+| Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 251.7 ps |
+| Core skew | at most 80 ps | 50.3 ps, SS, extracted | 47.7 ps |
+| Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) |
+| Changed instances | at most 4% | n/a | 0.36% (`goals`) |
+| Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 |
+| DRC | no class beyond a stock block's | 1 marker of V1.S.2 (missed) | 1 marker of V1.S.2 at the same place (missed) |
+| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; pass; 100.93 mW | pass; pass; 100.99 mW |
+| Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL |
+| Scan shift through all 16 chains | every chain | pass | pass |
 
-Measured figures name the run record in `runs/` or the check that gave them;
-r06's database was built by commit 7ae7ac5, and its sign-off record is
-`runs/signoff.csv`. Figures of earlier runs are in the runs table.
+Every figure of the first stepping is from run r08 (release 1.0): its database was built by the flow files of
+commit 01c9b1b, and the sign-off ran at commit 1269b46. The second stepping's figures are from the same run.
+Sign-off's figures of both are in `runs/signoff.csv`; coverage and mutants are from the same run's `coverage`
+and `mutants` checks. Earlier runs are in the runs table (`runs/runs.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit 1269b46, and its run is r08 (`runs/r08_release.rst`). The first stepping was built from
+an empty build folder; its flow files are unchanged from commit 01c9b1b to the release commit, and `make
+signoff NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` at the release commit found them so and went on
+to build the second stepping and the views and to run every check. Both revisions end `SIGNOFF FAIL` on the single V1.S.2 marker and pass every other check; every own script, the ECO comparison and the views pass (`make signoff`: 11 steps passed, the 2 sign-off steps failed). The release is therefore not
+signed off: the open items are in `signoff/pending`, each with its figure and cause.
 
 ## RTL freeze
 
@@ -58,6 +66,14 @@ outline fixed at freeze is a core of 287.82 by 143.91 um (533 rows by 5,330
 sites, 2:1 die), sized from the measured synthesis area at 52% utilization
 (*Fandango-PFE specification*, section Sizes). After freeze, an RTL change
 needs a reason from a report, a review row or a failing test.
+
+## Netlist freeze
+
+The first stepping's netlist is frozen at commit 01c9b1b, the last change to the flow's scripts and settings
+(`flow/`, `constraints/`). Its synthesized netlist and routed database rebuild exactly from that commit's files
+at 8 threads. The second stepping starts from that routed database, and its own sign-off proves its netlist
+equal to the frozen RTL (`equiv`, `rtl`) and holds the clock tree, outline and other pins to the first
+stepping's (`frozen`).
 
 ## Documents
 
@@ -95,8 +111,12 @@ and scan check, and ends with one line `checks: N passed, N failed`. CI
 | Target | What it does |
 | --- | --- |
 | `make synth floorplan place groute` | flow stages into `build/fandango/` |
-| `make cts route final` | clock tree, routing, final database and GDS |
-| `make signoff` | the whole flow, then `signoff run` in full |
+| `make cts route final` | clock tree, routing, final database and GDS of the first stepping |
+| `make eco` | the second stepping from the first's final database, into `build/fandango_eco/` (see `eco/README.md`) |
+| `make eco_compare` | the second stepping's frozen check and changed-cell share against the first |
+| `make views` | hand-off views of both revisions under `build/views/` (see the integration notes) |
+| `make signoff` | both revisions from RTL, the views, `signoff run` in full on `fandango` and `fandango_eco`, and every own script, ending with one summary line |
 | `make model` | the Murphi models (outside CI) |
 | `make coverage` | bench, mutants and coverage through `signoff` |
-| `make scan_sim clock_report vt_share` | own checks on the latest database |
+| `make scan_sim clock_report vt_share` | own checks on the first stepping's latest database |
+| `make eco_checks` | the same checks on the second stepping, with its pin order, and the timing of the `dmd_` inputs |
