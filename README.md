@@ -13,7 +13,7 @@ GDS. The second stepping (`fandango_eco`) moves the `fill_` and `dmd_` pin group
 new budgets on the `dmd_` inputs and `rsp_` outputs. It is a scripted ECO on the first stepping's routed
 database, with the same RTL, netlist function and clock tree.
 
-![Second stepping, release run: the macro row along the north edge, cells in the south band, pins on the south and west edges](runs/layout.png)
+![Second stepping, run r08: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
 **Status: not signed off.** Release 1.0 (run r08) built both revisions from an empty build folder and ran
 `signoff run` in full on each. The first stepping ends `SIGNOFF FAIL` on one check of 27: `drc` finds one
