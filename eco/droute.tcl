@@ -19,6 +19,24 @@ foreach net [signal_nets $block] {
 }
 utl::info FLW 131 "wires of $removed nets removed"
 
+# VIA-1 KEEPOUTS
+# The base's route needed these keepouts next to cells' own via-1 cuts (flow/cut_keepout.py); the cells have not
+# moved, so the route starts with them, and they are removed again after it.
+set v1 [[[ord::get_db] getTech] findLayer V1]
+set dbu [$block getDbUnitsPerMicron]
+set keepouts {}
+set in [open $::env(BASE_KEEPOUTS)]
+foreach line [split [read $in] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+    utl::error FLW 135 "unreadable keepout line in $::env(BASE_KEEPOUTS): $line"
+  }
+  lassign [lmap v $line { expr {round($v * $dbu)} }] xlo ylo xhi yhi
+  lappend keepouts [odb::dbObstruction_create $block $v1 $xlo $ylo $xhi $yhi]
+}
+close $in
+utl::info FLW 136 "[llength $keepouts] via-1 keepouts of the base"
+
 # DETAILED ROUTE
 utl::teeStringBegin
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
@@ -39,4 +57,5 @@ if {$antennas != 0} {
   utl::error FLW 134 "$antennas nets break antenna rules"
 }
 
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 write_db $build/4_droute.odb

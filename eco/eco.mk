@@ -1,6 +1,9 @@
 # SETTINGS
 
 BASE_ODB      ?= build/fandango/6_final.odb
+# Via-1 keepouts that the base's route needed (flow/cut_keepout.py); the ECO's detailed route starts with them.
+BASE_KEEPOUTS ?= $(patsubst %/,%,$(dir $(BASE_ODB)))/reports/cuts_keepouts.txt
+export BASE_KEEPOUTS
 ECO_BUILD     ?= build/fandango_eco
 ECO_SOUTH_PINS := flow/pins/south_stepping2.txt
 ECO_MOVED_GROUPS := fill dmd
@@ -49,12 +52,17 @@ $(ECO_STAMPS)/repair.sha: FORCE $(ECO_BUILD)/2_groute.odb
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 
 $(ECO_STAMPS)/droute.sha: FORCE $(ECO_BUILD)/3_repair.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/droute.tcl $(ECO_BUILD)/3_repair.odb \
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/droute.tcl $(ECO_BUILD)/3_repair.odb $(BASE_KEEPOUTS) \
 	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 
-$(ECO_STAMPS)/fill.sha: FORCE $(ECO_BUILD)/4_droute.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/fill.tcl $(ECO_BUILD)/4_droute.odb \
+$(ECO_STAMPS)/cuts.sha: FORCE $(ECO_BUILD)/4_droute.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) flow/cut_keepout.py flow/cut_route.tcl $(ECO_BUILD)/4_droute.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(ECO_STAMPS)/fill.sha: FORCE $(ECO_BUILD)/4_cuts.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/fill.tcl $(ECO_BUILD)/4_cuts.odb \
 	  --set NUM_THREADS=$(NUM_THREADS) "FILL_CELLS=$(FILL_CELLS)"
 
 $(ECO_STAMPS)/final.sha: FORCE $(ECO_BUILD)/5_route.odb
@@ -98,6 +106,20 @@ $(ECO_BUILD)/4_droute.odb: $(ECO_STAMPS)/droute.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@
 	$(call ECO_OPENROAD_TCL,4_droute) eco/droute.tcl
+
+# VIA-1 CORNER SPACING
+# As in the base flow (flow/cut_keepout.py); the detailed route above starts with the base's keepouts, so this
+# step routes again only where the ECO's route brought a new close pair.
+$(ECO_BUILD)/4_cuts.odb: $(ECO_STAMPS)/cuts.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@ $(ECO_BUILD)/4_cuts_marked.odb $(ECO_BUILD)/4_cuts_routed.odb
+	$(call ECO_OPENROAD_PY,4_cuts_mark) flow/cut_keepout.py mark $(ECO_BUILD)/4_droute.odb \
+	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_REPORTS)/cuts_marked.txt $(ECO_REPORTS)/cuts_keepouts.txt
+	CUT_IN=$(ECO_BUILD)/4_cuts_marked.odb CUT_OUT=$(ECO_BUILD)/4_cuts_routed.odb CUT_TAG=cuts \
+	  $(call ECO_OPENROAD_TCL,4_cuts_route) flow/cut_route.tcl
+	$(call ECO_OPENROAD_PY,4_cuts_clear) flow/cut_keepout.py clear $(ECO_BUILD)/4_cuts_routed.odb $@.part.odb \
+	  $(ECO_REPORTS)/cuts_clear.txt
+	mv $@.part.odb $@
 
 # FILL
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/fill.sha

@@ -1,6 +1,6 @@
 source eco/common.tcl
 read_libraries
-read_db $build/4_droute.odb
+read_db $build/4_cuts.odb
 
 # FILL
 filler_placement $::env(FILL_CELLS)

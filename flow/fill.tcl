@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_libraries
-read_db $build/5_3_repair.odb
+read_db $build/5_4_cuts.odb
 
 # The filler of each row segment must match the threshold flavour of the cells beside it, so every flavour in
 # use has its fillers in FILL_CELLS.

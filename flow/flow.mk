@@ -93,8 +93,13 @@ $(STAMPS)/repair.sha: FORCE $(BUILD_DIR)/5_2_droute.odb
 	  "HOLD_CELLS=$(HOLD_CELLS)" REPAIR_VT=$(REPAIR_VT) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 
-$(STAMPS)/fill.sha: FORCE $(BUILD_DIR)/5_3_repair.odb
-	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/fill.tcl $(BUILD_DIR)/5_3_repair.odb \
+$(STAMPS)/cuts.sha: FORCE $(BUILD_DIR)/5_3_repair.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/cut_keepout.py flow/cut_route.tcl $(BUILD_DIR)/5_3_repair.odb \
+	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+
+$(STAMPS)/fill.sha: FORCE $(BUILD_DIR)/5_4_cuts.odb
+	@$(STAMP) --files flow/flow.mk $(COMMON_TCL) flow/fill.tcl $(BUILD_DIR)/5_4_cuts.odb \
 	  --set NUM_THREADS=$(NUM_THREADS) "FILL_CELLS=$(FILL_CELLS)"
 
 $(STAMPS)/final.sha: FORCE $(BUILD_DIR)/5_route.odb
@@ -157,10 +162,23 @@ $(BUILD_DIR)/5_3_repair.odb: $(STAMPS)/repair.sha
 	rm -f $@
 	$(call OPENROAD_TCL,5_3_repair) flow/repair.tcl
 
+# The router's technology LEF lacks the corner rule of via 1 against the cells' own via-1 cuts (V1.S.2):
+# router cuts that come too close get a keepout and the design is routed again (flow/cut_keepout.py).
+$(BUILD_DIR)/5_4_cuts.odb: $(STAMPS)/cuts.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@ $(BUILD_DIR)/5_4_cuts_marked.odb $(BUILD_DIR)/5_4_cuts_routed.odb
+	$(call OPENROAD_PY,5_4_cuts_mark) flow/cut_keepout.py mark $(BUILD_DIR)/5_3_repair.odb \
+	  $(BUILD_DIR)/5_4_cuts_marked.odb $(REPORTS)/cuts_marked.txt $(REPORTS)/cuts_keepouts.txt
+	CUT_IN=$(BUILD_DIR)/5_4_cuts_marked.odb CUT_OUT=$(BUILD_DIR)/5_4_cuts_routed.odb CUT_TAG=cuts \
+	  $(call OPENROAD_TCL,5_4_cuts_route) flow/cut_route.tcl
+	$(call OPENROAD_PY,5_4_cuts_clear) flow/cut_keepout.py clear $(BUILD_DIR)/5_4_cuts_routed.odb $@.part.odb \
+	  $(REPORTS)/cuts_clear.txt
+	mv $@.part.odb $@
+
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/fill.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@
-	$(call OPENROAD_TCL,5_4_fill) flow/fill.tcl
+	$(call OPENROAD_TCL,5_5_fill) flow/fill.tcl
 
 # FINAL DATABASE, GDS AND REPORTS
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha
