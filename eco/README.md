@@ -28,7 +28,8 @@ of its inputs changes, and results repeat exactly only at the same `NUM_THREADS`
 | pins | `1_pins.odb` | places every pin by the second stepping's pin file and moves the `fill_` and `dmd_` pins; removes the wires of their nets |
 | groute | `2_groute.odb` | global route of the nets without wires |
 | repair | `3_repair.odb` | repeaters on the demand inputs, buffering and sizing in the cones of the moved and re-budgeted ports, legalisation of the changed cells only, global route of their nets |
-| droute | `4_droute.odb` | detailed route of the whole design from the guides |
+| droute | `4_droute.odb` | detailed route of the whole design from the guides, with the base's via-1 keepouts |
+| cuts | `4_cuts.odb` | via-1 corner spacing as in the base flow: router cuts under 23 nm from another via-1 cut get a keepout and the design is routed again; nothing changes without such a pair |
 | fill | `5_route.odb` | filler cells |
 | final | `6_final.odb`, `6_final.def`, `6_final.gds` | extraction, reports at both corners, GDS |
 | interfaces | `reports/eco_interfaces.txt` | worst slack of the moved and re-budgeted interfaces on the base and on the ECO |

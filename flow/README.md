@@ -17,11 +17,11 @@ design, and `cts` starts again from `3_place.odb`.
 | `place` | `3_place.odb` | global placement, scan stitching, port buffers, repair, detailed placement |
 | `groute` | `3_groute.odb` | global routing, timing at global-route parasitics, layout picture |
 | `cts` | `4_cts.odb` | clock tree, SRAM clock taps, SDC read again, repair at both corners, detailed placement |
-| `route` | `5_route.odb` | global routing, repair at global-route parasitics, detailed routing and checks (`5_2_droute.odb`); repair on extracted wires and the whole design routed again from the guides (`5_3_repair.odb`); filler cells |
+| `route` | `5_route.odb` | global routing, repair at global-route parasitics, detailed routing and checks (`5_2_droute.odb`); repair on extracted wires and the whole design routed again from the guides (`5_3_repair.odb`); via-1 corner spacing (`5_4_cuts.odb`); filler cells |
 | `final` | `6_final.odb`, `6_final.gds` | DEF, extraction, reports at both corners, GDS, layout picture |
 
 The intermediate databases (`2_1_init.odb` to `2_5_pdn.odb`, `3_1_global_place.odb`, `3_2_scan.odb`,
-`5_1_groute.odb`, `5_2_droute.odb`) are kept for debugging, and so are `6_final.def` and `6_final.spef`. Logs
+`5_1_groute.odb`, `5_2_droute.odb`, `5_4_cuts_marked.odb`, `5_4_cuts_routed.odb`) are kept for debugging, and so are `6_final.def` and `6_final.spef`. Logs
 and the run time and peak memory of every step are in `logs/`, reports in `reports/`.
 
 ## Reruns
@@ -185,8 +185,26 @@ came out of extraction up to 23% over the slew limit at SS.
 
 `flow/droute.tcl` routes in detail on M2 to M7. It stops on any violation that the router leaves, and on any
 antenna violation (the platform has no antenna rules, so this check holds the technology LEF only), and then
-keeps the database as `5_2_droute_failed.odb`, so that no later step starts from it. Detailed routing is most
-of the run, so the filler cells are a step of their own with its own stamp (`flow/fill.tcl`). Every row is
+keeps the database as `5_2_droute_failed.odb`, so that no later step starts from it. The repair on extracted wires
+(`flow/repair.tcl`) routes the whole design again in the same way.
+
+The router's technology LEF gives via 1 a single spacing of 18 nm, while the platform's KLayout deck wants
+23 nm corner to corner between two via-1 cuts that both have a 5 nm M2 end-cap (V1.S.2). Router cuts sit on the
+routing grid, where diagonal neighbours stand 25.5 nm apart, but many cells (flops, latches, clock gates) carry
+via-1 cuts of their own off that grid. In run r08 the router put a cut on the clock pin of an ICGx8DC clock gate
+18.4 nm from the gate's own cut, and sign-off's DRC marked it in both revisions. `flow/cut_keepout.py` therefore
+reads every router via-1 cut after the repair and lists each one under 23 nm, corner to corner, from a cell's
+cut or another net's (`reports/cuts_marked.txt`). For each such cell cut it puts a via-1 routing obstruction
+5 nm wider than the cut, so that the router's own 18 nm keeps 23 nm, removes every signal wire, and
+`flow/cut_route.tcl` routes the design again from the guides of the repair's global route. Routing only the
+nets at the pairs stopped the router with DRT-1231 on an untouched pin, as in the repair. The obstructions are
+then removed, the cuts are read again, and the stage stops if any pair is left (`reports/cuts_clear.txt`). With
+no pair, the stage changes nothing. The keepouts are written to `reports/cuts_keepouts.txt`, and the second
+stepping's route starts with them. The corner rules for cuts without end-caps (V1.S.3, 30 nm, and V1.S.4,
+27 nm) are not read here: on r08's base the script counted 1,911 diagonal pairs at 25.5 nm, all on the grid
+with end-caps, and the deck marked none of them in the windows that sign-off sampled.
+
+Detailed routing is most of the run, so the filler cells are a step of their own with its own stamp (`flow/fill.tcl`). Every row is
 filled with FILLER cells of the flavour beside them (the placer stops with DPL-0050 when a flavour has none),
 and with no decap cells, since decaps added after routing can break spacing to the wires.
 
@@ -219,4 +237,5 @@ only when the stream is complete.
 - SLVT above `SLVT_MAX_PCT` of the logic cells, taps and fill aside;
 - any overflow in global routing, or a router output without its congestion table;
 - a violation left by the detailed router, or an antenna violation;
+- a router via-1 cut under 23 nm, corner to corner, from another via-1 cut after the via-1 stage;
 - a cell other than the fakeram macros without layout in the GDS.
