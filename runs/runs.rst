@@ -119,3 +119,33 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,572
      - 56,125
      - r08_release
+   * - r09
+     - via-1 stage on r08's repaired database, fill, final, ECO, full sign-off of both revisions (trial; base FAIL only on its stale pending row, ECO PASS)
+     - +13.2
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 0 V1.S.2 pairs; no sign-off DRC marker
+     - 23,561
+     - 56,059
+     - r09_via1_corner
+   * - r10
+     - GDS, release 1.1, full sign-off of the first stepping (PASS)
+     - +13.2
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,561
+     - 56,059
+     - r10_release
+   * - r10 ECO
+     - GDS, second stepping, full sign-off (PASS)
+     - +19.4
+     - 0
+     - +7.1
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,572
+     - 56,125
+     - r10_release

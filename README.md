@@ -13,13 +13,12 @@ GDS. The second stepping (`fandango_eco`) moves the `fill_` and `dmd_` pin group
 new budgets on the `dmd_` inputs and `rsp_` outputs. It is a scripted ECO on the first stepping's routed
 database, with the same RTL, netlist function and clock tree.
 
-![Second stepping, run r08: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
+![Second stepping, run r10: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
-**Status: not signed off.** Release 1.0 (run r08) built both revisions from an empty build folder and ran
-`signoff run` in full on each. The first stepping ends `SIGNOFF FAIL` on one check of 27: `drc` finds one
-marker of rule V1.S.2 (a via corner spacing that the router's rules do not hold) in the deck's sampled windows.
-Setup, hold, the clock tree, port skew and every other check pass, and every own script passes. The second stepping ends the same way, 27 checks passing and `drc` failing on the same marker at the same place; its frozen check shows the clock tree, outline, ports and other pins unchanged, with 0.36% of the cells changed, and its own scripts pass.
-Every open item is listed in `signoff/pending`.
+**Status: signed off.** Release 1.1 (run r10) built both revisions from an empty build folder and ran
+`signoff run` in full on each: `SIGNOFF PASS fandango` (27 checks passed) and `SIGNOFF PASS fandango_eco`
+(28 passed), the rest not applicable. Every own script, the ECO comparison and the views passed (`make signoff`:
+13 steps passed, 0 failed). `signoff/pending` is empty. What sign-off leaves out is listed below.
 
 ## Targets and results
 
@@ -27,7 +26,7 @@ Every open item is listed in `signoff/pending`.
 | --- | --- | --- | --- |
 | Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +19.4 ps, sign-off, SS |
 | Hold | no negative slack | +9.0 ps, sign-off, FF | +7.1 ps, sign-off, FF |
-| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +103.0 ps | +21.0 ps (base with the new budget: -91.9 ps) |
+| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +21.0 ps (base with the new budget: -91.9 ps) |
 | Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL |
 | Transfers and prefetches per kilocycle | at least 1000 each | 1000; 1000 (`bench`) | same RTL |
 | Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 66 added, 87 resized, 48 moved of 56,125 (`frozen`) |
@@ -40,24 +39,55 @@ Every open item is listed in `signoff/pending`.
 | Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) |
 | Changed instances | at most 4% | n/a | 0.36% (`goals`) |
 | Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 |
-| DRC | no class beyond a stock block's | 1 marker of V1.S.2 (missed) | 1 marker of V1.S.2 at the same place (missed) |
+| DRC | no class beyond a stock block's | pass, 90 of 450 windows (r08: 1 marker of V1.S.2) | pass, 90 of 450 windows (r08: the same marker) |
 | LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; pass; 100.93 mW | pass; pass; 100.99 mW |
 | Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL |
 | Scan shift through all 16 chains | every chain | pass | pass |
 
-Every figure of the first stepping is from run r08 (release 1.0): its database was built by the flow files of
-commit 01c9b1b, and the sign-off ran at commit 1269b46. The second stepping's figures are from the same run.
-Sign-off's figures of both are in `runs/signoff.csv`; coverage and mutants are from the same run's `coverage`
-and `mutants` checks. Earlier runs are in the runs table (`runs/runs.rst`).
+Every figure of both steppings is from run r10 (release 1.1), built from an empty build folder at commit
+5428684; sign-off's figures of both are in `runs/signoff.csv`, and coverage and mutants are from the same
+run's `coverage` and `mutants` checks. Apart from DRC, every figure equals r08's (release 1.0): the via-1 stage
+added in r09 moved no cell, and the final timing, clock and area reports came out byte-equal. Earlier runs are in
+the runs table (`runs/runs.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 1269b46, and its run is r08 (`runs/r08_release.rst`). The first stepping was built from
-an empty build folder; its flow files are unchanged from commit 01c9b1b to the release commit, and `make
-signoff NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` at the release commit found them so and went on
-to build the second stepping and the views and to run every check. Both revisions end `SIGNOFF FAIL` on the single V1.S.2 marker and pass every other check; every own script, the ECO comparison and the views pass (`make signoff`: 11 steps passed, the 2 sign-off steps failed). The release is therefore not
-signed off: the open items are in `signoff/pending`, each with its figure and cause.
+Release 1.1 is commit 5428684 (tag v1.1), and its run is r10 (`runs/r10_release.rst`). `make signoff
+NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` ran in a checkout with an empty build folder; it started
+at commit 2932fee, and the checkout moved to 5428684 during synthesis, which changes only `signoff/pending` and
+two READMEs, so that no flow input differs. Both revisions end `SIGNOFF PASS`, and every other step of `make
+signoff` passed. The figures in `runs/signoff.csv` are r10's (equal to r08's to the digits that it keeps).
+
+Release 1.0 is commit 1269b46, run r08 (`runs/r08_release.rst`). Both revisions ended `SIGNOFF FAIL` on one
+marker of V1.S.2 (a via-1 corner spacing that the router's technology LEF does not hold) at (100.11, 17.99) um,
+and passed every other check. Run r09 (`runs/r09_via1_corner.rst`) found its cause, a router cut 18.4 nm from a
+clock gate's own via-1 cut, and added the via-1 stage that keeps router cuts 23 nm from every other via-1 cut
+(`flow/cut_keepout.py`, *Implementation flow*, section Routing).
+
+## What sign-off leaves out
+
+`signoff run` passes its checks with these notes, read from r10's `report.json` of each revision. The project
+adds no check of its own for them, except where one is named:
+
+- `rtl`: 24 of 27,708 compare points (`rest_first_bit` of the burst unit's slots) are not proven but rest on
+  20,000 random cycles. `equiv` and `rtl` compare with `scan_en` and `test_mode` at 0 and leave the scan outputs
+  out; the scan shift simulation (`make scan_sim`) drives every chain.
+- `drc`: the deck runs on 90 of the die's 450 windows. Other draws were run as probes (`--only drc --seed N`): seeds 3
+  and 5 on r10's first stepping, seed 4 on its second and seed 2 on r09's trial database; all passed. How far the
+  draws overlap was not read, so not every window is known to be clean. The via-1 stage reads every router cut
+  of the die for the one rule that failed. Markers of the rules that stock blocks break too are counted and not
+  judged (29,243 in the first stepping's windows, 29,738 in the second's).
+- `lvs`: the kit has no LVS deck; the GDS's metal and vias are traced to the cells' pins, and no device is
+  extracted. The SRAM macros are black boxes, taken as their LEF pins, in `drc` and `lvs`.
+- `routing`: nets with a non-default rule (the clock trunks) are held to the LEF's spacing, not to the rule's.
+- `slack`: paths through the SRAM macros are estimates, since their timing views are typical only; one set of
+  RC rules serves both corners.
+- `power` and `ir`: activity from a run without cell delays (no glitch power), the macros' power only as their
+  Liberty states it, and static drop with ideal supplies on the M9 pins.
+- `crossings`: structure only; Gray coding, pulse widths and data stability are left to the bench.
+- `sdc`, second stepping: `design.json` names `constraints/func.sdc` as the flow's SDC, while the second
+  stepping's `func` mode reads `eco/func.sdc`, which holds its own port budgets.
 
 ## RTL freeze
 
@@ -70,10 +100,11 @@ needs a reason from a report, a review row or a failing test.
 ## Netlist freeze
 
 The first stepping's netlist is frozen at commit 01c9b1b, the last change to the flow's scripts and settings
-(`flow/`, `constraints/`). Its synthesized netlist and routed database rebuild exactly from that commit's files
-at 8 threads. The second stepping starts from that routed database, and its own sign-off proves its netlist
-equal to the frozen RTL (`equiv`, `rtl`) and holds the clock tree, outline and other pins to the first
-stepping's (`frozen`).
+ahead of routing (`flow/`, `constraints/`). Commit 2932fee added the via-1 stage after the repair stage, which
+changes wires only. The synthesized netlist and routed database rebuild exactly from the committed files at
+8 threads (r10 reproduced r08's reports up to the repair stage byte for byte). The second stepping starts from
+that routed database, and its own sign-off proves its netlist equal to the frozen RTL (`equiv`, `rtl`) and holds
+the clock tree, outline and other pins to the first stepping's (`frozen`).
 
 ## Documents
 
