@@ -89,3 +89,15 @@ overlap was not read, so the die's windows are not all known to be clean.
 
 Not done in this run: a DRC over all 450 windows; LVS of the views at a
 top.
+
+Release bars
+------------
+
+After the run, ``signoff run --release`` (no item may be open; the
+``record`` check compares the figures with ``runs/signoff.csv``) ran on
+r10's databases of both revisions at commit 5428684, side by side at 7
+cores each (16 min): ``SIGNOFF PASS fandango: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS
+fandango_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+faults``, ``record`` passing in both. ``lock`` is N/A in that checkout;
+in the project's checkout ``--only lock`` passed for both configurations.

@@ -57,7 +57,9 @@ Release 1.1 is commit 5428684 (tag v1.1), and its run is r10 (`runs/r10_release.
 NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` ran in a checkout with an empty build folder; it started
 at commit 2932fee, and the checkout moved to 5428684 during synthesis, which changes only `signoff/pending` and
 two READMEs, so that no flow input differs. Both revisions end `SIGNOFF PASS`, and every other step of `make
-signoff` passed. The figures in `runs/signoff.csv` are r10's (equal to r08's to the digits that it keeps).
+signoff` passed. The figures in `runs/signoff.csv` are r10's (equal to r08's to the digits that it keeps). Run
+again with the release bars (`signoff run --release`) on r10's databases, both revisions pass as well, with the
+`record` check comparing their figures to `runs/signoff.csv`.
 
 Release 1.0 is commit 1269b46, run r08 (`runs/r08_release.rst`). Both revisions ended `SIGNOFF FAIL` on one
 marker of V1.S.2 (a via-1 corner spacing that the router's technology LEF does not hold) at (100.11, 17.99) um,

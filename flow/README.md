@@ -202,7 +202,9 @@ then removed, the cuts are read again, and the stage stops if any pair is left (
 no pair, the stage changes nothing. The keepouts are written to `reports/cuts_keepouts.txt`, and the second
 stepping's route starts with them. The corner rules for cuts without end-caps (V1.S.3, 30 nm, and V1.S.4,
 27 nm) are not read here: on r08's base the script counted 1,911 diagonal pairs at 25.5 nm, all on the grid
-with end-caps, and the deck marked none of them in the windows that sign-off sampled.
+with end-caps, and the deck marked none of them in the windows that sign-off sampled. A weakness: the script
+does not stop when it reads no router cut or no cell cut at all; it relies on the stages before it, which stop on
+unrouted nets, and on sign-off's DRC.
 
 Detailed routing is most of the run, so the filler cells are a step of their own with its own stamp (`flow/fill.tcl`). Every row is
 filled with FILLER cells of the flavour beside them (the placer stops with DPL-0050 when a flavour has none),
