@@ -13,13 +13,16 @@ come closer (run r08: 18.4 nm at the clock pin of an ICGx8DC clock gate, the one
          changes.
   clear  remove the obstructions again and stop with an error if any router cut is still under 23 nm
 
+Both modes stop with an error when they read no router via-1 cut or no via-1 cut of a cell, since no pair
+would then be found for want of input.
+
 The stricter corner rules for cuts without end-caps (V1.S.3, 30 nm; V1.S.4, 27 nm) are not looked at: the
 25.5 nm diagonal pairs of the routing grid (1,911 of them in r08's base, read with this script) have end-caps,
 and the deck marked none of them in the windows that sign-off sampled. A pair whose cuts overlap in x or y is
 left to the router, which keeps 18 nm there. Pairs of two cells' own cuts are no routing matter and are not
 looked at.
 
-Usage: openroad -python cut_keepout.py mark IN.odb OUT.odb REPORT KEEPOUTS
+Usage: openroad -python cut_keepout.py mark IN.odb OUT.odb REPORT KEEPOUTS [--pair-nets]
        openroad -python cut_keepout.py clear IN.odb OUT.odb REPORT
 KEEPOUTS lists the obstructions (um), so that a later route of the same cells (the second stepping's) can start
 with them.
@@ -41,10 +44,16 @@ def fail(message):
     sys.exit(1)
 
 
-mode, source, target, report = sys.argv[1:5]
-if mode not in ("mark", "clear") or len(sys.argv) != (6 if mode == "mark" else 5):
-    fail("usage: cut_keepout.py mark IN.odb OUT.odb REPORT KEEPOUTS | clear IN.odb OUT.odb REPORT")
-keepout_file = sys.argv[5] if mode == "mark" else None
+arguments = [a for a in sys.argv[1:] if not a.startswith("--")]
+options = [a for a in sys.argv[1:] if a.startswith("--")]
+if len(arguments) < 4 or arguments[0] not in ("mark", "clear"):
+    fail("usage: cut_keepout.py mark IN.odb OUT.odb REPORT KEEPOUTS [--pair-nets] | clear IN.odb OUT.odb REPORT")
+mode, source, target, report = arguments[:4]
+if len(arguments) != (5 if mode == "mark" else 4) or any(o != "--pair-nets" for o in options) \
+        or (options and mode != "mark"):
+    fail("usage: cut_keepout.py mark IN.odb OUT.odb REPORT KEEPOUTS [--pair-nets] | clear IN.odb OUT.odb REPORT")
+keepout_file = arguments[4] if mode == "mark" else None
+pair_nets_only = "--pair-nets" in options
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -165,8 +174,16 @@ def um(value):
     return f"{value / block.getDbUnitsPerMicron():.4f}"
 
 
+# A database without router cuts (not routed) or without cell cuts (no cells with via-1 pins read) gives no
+# pairs for want of input, not because the layout is clean, so either count of zero stops the stage.
+cell_count = sum(len(cuts) for cuts in cell_cuts.values())
+if count == 0:
+    fail(f"no router via-1 cut read in {source}; the stage needs a routed database")
+if cell_count == 0:
+    fail(f"no via-1 cut of a cell read in {source}; the masters' pin and obstruction shapes gave none")
+
 pairs = close_pairs()
-lines = [f"# {mode}: {count} router via-1 cuts read; pairs under {REACH_NM} nm corner to corner: {len(pairs)}",
+lines = [f"# {mode}: {count} router via-1 cuts and {cell_count} cell via-1 cuts read; pairs under {REACH_NM} nm corner to corner: {len(pairs)}",
          "# router_net  router_cut_um(xlo ylo xhi yhi)  facing  other(xlo ylo xhi yhi)  owner  distance_nm"]
 for cut, other, kind, distance in sorted(pairs, key=lambda p: (p[0][1], p[0][0])):
     lines.append(f"{cut[4]} {um(cut[0])} {um(cut[1])} {um(cut[2])} {um(cut[3])} {kind} "
@@ -182,9 +199,24 @@ if mode == "mark":
     for xlo, ylo, xhi, yhi in sorted(keepouts):
         odb.dbObstruction_create(block, v1, xlo - bloat, ylo - bloat, xhi + bloat, yhi + bloat)
     # Every signal wire goes, as in the repair stage: routing only the nets at the pairs stopped the router
-    # with DRT-1231 on an untouched pin (trial on r08's database). The nets keep their guides.
+    # with DRT-1231 on an untouched pin (trial on r08's database). The nets keep their guides. The second
+    # stepping routes with every other net held (eco/route_held.py), so there only the router nets at the
+    # pairs lose their wires, and a clock net among them stops the script, since its wires must stay.
     removed = 0
-    if pairs:
+    if pairs and pair_nets_only:
+        names = set()
+        for cut, other, kind, _ in pairs:
+            names.add(cut[4])
+            if kind == "router":
+                names.add(other[4])
+        for name in sorted(names):
+            net = block.findNet(name)
+            if net.getSigType() == "CLOCK":
+                fail(f"clock net {name} has a router cut in a close pair, and its wires must stay")
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                removed += 1
+    elif pairs:
         for net in block.getNets():
             if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
                 continue

@@ -121,3 +121,10 @@ four_state-fault: | $(CHECKS_DIR)
 	$(call expect_fail,four_state_no_reset,python3 $(FOUR_STATE_COPY)/tests/four_state.py,FOUR-STATE FAIL: control outputs unknown)
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# VIA-1 SCRIPT ON A DATABASE WITHOUT ROUTER CUTS
+# The placed database has no wires, so the via-1 stage must stop rather than report no close pair.
+.PHONY: cut_keepout-fault
+cut_keepout-fault: | $(CHECKS_DIR)
+	$(call expect_fail,cut_keepout_placed,$(CHECK_OPENROAD_PY) flow/cut_keepout.py mark $(PLACED_ODB) \
+	  $(CHECKS_DIR)/cut_keepout_placed.odb $(CHECKS_DIR)/cut_keepout_placed.txt $(CHECKS_DIR)/cut_keepout_keepouts.txt,no router via-1 cut read)

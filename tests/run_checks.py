@@ -12,6 +12,7 @@ STEPS = [
     ("flow through placement", ["make", "place"]),
     ("early sign-off on the placed design", ["make", "early"]),
     ("floorplan and scan targets", ["make", "floorcheck"]),
+    ("via-1 script stops on the placed design", ["make", "cut_keepout-fault"]),
 ]
 
 
