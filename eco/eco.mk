@@ -26,7 +26,7 @@ ECO_OPENROAD_PY = $(call ECO_TIME,$(1)) $(ECO_ENV) $(OPENROAD) -python -no_splas
 ECO_STAMP      = $(PYTHON) flow/stamp.py $@
 
 .PHONY: eco eco_compare
-eco: $(ECO_BUILD)/6_final.gds $(ECO_REPORTS)/eco_interfaces.txt
+eco: $(ECO_BUILD)/6_final.gds $(ECO_REPORTS)/eco_interfaces.txt $(ECO_REPORTS)/eco_wires.txt
 
 # STAMPS
 # As in the base flow, a stamp changes only with the content of its inputs.
@@ -43,7 +43,7 @@ $(ECO_STAMPS)/groute.sha: FORCE $(ECO_BUILD)/1_pins.odb
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 
 $(ECO_STAMPS)/repair.sha: FORCE $(ECO_BUILD)/2_groute.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/repair.tcl eco/spef_merge.py $(ECO_SDC) $(FUNC_SDC) \
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/repair.tcl eco/spef_merge.py flow/views_spef.tcl $(ECO_SDC) $(FUNC_SDC) \
 	  $(ECO_BUILD)/2_groute.odb \
 	  --set NUM_THREADS=$(NUM_THREADS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" \
@@ -51,15 +51,30 @@ $(ECO_STAMPS)/repair.sha: FORCE $(ECO_BUILD)/2_groute.odb
 	  REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) "DONT_USE=$(DONT_USE)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 
-$(ECO_STAMPS)/droute.sha: FORCE $(ECO_BUILD)/3_repair.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/droute.tcl $(ECO_BUILD)/3_repair.odb $(BASE_KEEPOUTS) \
-	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+# The detailed route holds every routed net (eco/route_held.py), in rounds that release the nets that a
+# remaining violation names.
+ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_ITERATIONS ?= 16
+export ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS
+ECO_ROUTE_SETTINGS = NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
-$(ECO_STAMPS)/cuts.sha: FORCE $(ECO_BUILD)/4_droute.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) flow/cut_keepout.py flow/cut_route.tcl $(ECO_BUILD)/4_droute.odb \
-	  --set NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
+$(ECO_STAMPS)/droute.sha: FORCE $(ECO_BUILD)/3_repair.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/route_held.py $(ECO_BUILD)/3_repair.odb $(BASE_KEEPOUTS) \
+	  --set $(ECO_ROUTE_SETTINGS)
+
+$(ECO_STAMPS)/routed_repair.sha: FORCE $(ECO_BUILD)/4_droute.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/repair_routed.tcl eco/route_held.py flow/views_spef.tcl \
+	  $(ECO_SDC) $(FUNC_SDC) \
+	  $(ECO_BUILD)/4_droute.odb $(BASE_KEEPOUTS) \
+	  --set $(ECO_ROUTE_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" \
+	  REPAIR_VT=$(REPAIR_VT) "DONT_USE=$(DONT_USE)"
+
+$(ECO_STAMPS)/cuts.sha: FORCE $(ECO_BUILD)/4_repair.odb
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) flow/cut_keepout.py eco/route_held.py $(ECO_BUILD)/4_repair.odb \
+	  $(BASE_KEEPOUTS) --set $(ECO_ROUTE_SETTINGS)
 
 $(ECO_STAMPS)/fill.sha: FORCE $(ECO_BUILD)/4_cuts.odb
 	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/fill.tcl $(ECO_BUILD)/4_cuts.odb \
@@ -99,25 +114,43 @@ $(ECO_BUILD)/2_groute.odb: $(ECO_STAMPS)/groute.sha
 $(ECO_BUILD)/3_repair.odb: $(ECO_STAMPS)/repair.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@
+	VIEW_ODB=$(ECO_BUILD)/2_groute.odb VIEW_SPEF=$(ECO_BUILD)/3_repair_extracted.spef \
+	  $(call ECO_OPENROAD_TCL,3_1_extract) flow/views_spef.tcl
 	$(call ECO_OPENROAD_TCL,3_repair) eco/repair.tcl
 
 # DETAILED ROUTE
 $(ECO_BUILD)/4_droute.odb: $(ECO_STAMPS)/droute.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@
-	$(call ECO_OPENROAD_TCL,4_droute) eco/droute.tcl
+	$(call ECO_TIME,4_droute) $(ECO_ENV) $(PYTHON) eco/route_held.py $(ECO_BUILD)/3_repair.odb $@.part.odb eco
+	mv $@.part.odb $@
+
+# REPAIR ON EXTRACTED WIRES
+# Extraction runs in a session of its own (flow/views_spef.tcl), since it reorders the wires of the database
+# that it reads and drops the router's patches. The cones are repaired again once routed, and the nets of the cells that this repair changes are routed
+# with the rest held.
+$(ECO_BUILD)/4_repair.odb: $(ECO_STAMPS)/routed_repair.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@ $(ECO_BUILD)/4_repair_placed.odb
+	VIEW_ODB=$(ECO_BUILD)/4_droute.odb VIEW_SPEF=$(ECO_BUILD)/4_repair_before.spef \
+	  $(call ECO_OPENROAD_TCL,4_1_extract) flow/views_spef.tcl
+	$(call ECO_OPENROAD_TCL,4_2_repair) eco/repair_routed.tcl
+	$(call ECO_TIME,4_3_repair_route) $(ECO_ENV) ECO_ROUTE_ALLOW_NONE=1 $(PYTHON) eco/route_held.py \
+	  $(ECO_BUILD)/4_repair_placed.odb $@.part.odb eco_repair
+	mv $@.part.odb $@
 
 # VIA-1 CORNER SPACING
-# As in the base flow (flow/cut_keepout.py); the detailed route above starts with the base's keepouts, so this
-# step routes again only where the ECO's route brought a new close pair.
+# As in the base flow (flow/cut_keepout.py), but only the router nets at a close pair lose their wires, and
+# they are routed with the rest held; the detailed route above starts with the base's keepouts, so with no
+# new pair nothing changes.
 $(ECO_BUILD)/4_cuts.odb: $(ECO_STAMPS)/cuts.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@ $(ECO_BUILD)/4_cuts_marked.odb $(ECO_BUILD)/4_cuts_routed.odb
-	$(call ECO_OPENROAD_PY,4_cuts_mark) flow/cut_keepout.py mark $(ECO_BUILD)/4_droute.odb \
-	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_REPORTS)/cuts_marked.txt $(ECO_REPORTS)/cuts_keepouts.txt
-	CUT_IN=$(ECO_BUILD)/4_cuts_marked.odb CUT_OUT=$(ECO_BUILD)/4_cuts_routed.odb CUT_TAG=cuts \
-	  $(call ECO_OPENROAD_TCL,4_cuts_route) flow/cut_route.tcl
-	$(call ECO_OPENROAD_PY,4_cuts_clear) flow/cut_keepout.py clear $(ECO_BUILD)/4_cuts_routed.odb $@.part.odb \
+	$(call ECO_OPENROAD_PY,4_4_cuts_mark) flow/cut_keepout.py mark $(ECO_BUILD)/4_repair.odb \
+	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_REPORTS)/cuts_marked.txt $(ECO_REPORTS)/cuts_keepouts.txt --pair-nets
+	$(call ECO_TIME,4_5_cuts_route) $(ECO_ENV) ECO_ROUTE_ALLOW_NONE=1 $(PYTHON) eco/route_held.py \
+	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_BUILD)/4_cuts_routed.odb cuts
+	$(call ECO_OPENROAD_PY,4_6_cuts_clear) flow/cut_keepout.py clear $(ECO_BUILD)/4_cuts_routed.odb $@.part.odb \
 	  $(ECO_REPORTS)/cuts_clear.txt
 	mv $@.part.odb $@
 
@@ -159,6 +192,18 @@ $(ECO_REPORTS)/eco_interfaces.txt: $(ECO_STAMPS)/interfaces.sha
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(ECO_LOGS)/7_3_after.log eco/port_timing.tcl
 	cat $(ECO_REPORTS)/eco_interfaces_base.txt $(ECO_REPORTS)/eco_interfaces_before.txt \
 	  $(ECO_REPORTS)/eco_interfaces_after.txt > $@.part
+	mv $@.part $@
+
+# WIRES AGAINST THE BASE
+# Every clock net must keep the base's wires shape for shape; the report counts the nets with other shapes.
+$(ECO_STAMPS)/wires.sha: FORCE $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.gds
+	@$(ECO_STAMP) --files eco/eco.mk eco/wire_compare.py $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.odb
+
+$(ECO_REPORTS)/eco_wires.txt: $(ECO_STAMPS)/wires.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $@
+	$(call ECO_OPENROAD_PY,8_wires) eco/wire_compare.py $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.odb \
+	  $@.part --keep-clock
 	mv $@.part $@
 
 # FROZEN CHECK AND CHANGED-CELL SHARE

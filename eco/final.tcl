@@ -62,8 +62,10 @@ puts $out "instances [llength [[ord::get_db_block] getInsts]]"
 puts $out [report_line $reports/final_area.txt {^Design area.*$}]
 puts $out "pins [report_line $reports/eco_pins.txt {^group dmd:.*$}]"
 puts $out "pins [report_line $reports/eco_pins.txt {^group fill:.*$}]"
-puts $out "cells [report_line $reports/eco_cells.txt {^total .*$}]"
-puts $out "global route [report_line $reports/eco_repair_overflow.txt {^Total\s.*$}]"
-puts $out "detailed route [report_line $reports/eco_violations.txt {^violations \d+$}]"
+puts $out "cells, repair on estimates [report_line $reports/eco_cells.txt {^total .*$}]"
+puts $out "cells, repair on extracted wires [report_line $reports/eco_routed_cells.txt {^total .*$}]"
+puts $out "global route [report_line $reports/eco_1_overflow.txt {^Total\s.*$}]"
+puts $out "detailed route [report_line $reports/eco_held.txt {^round \d+: .*violations 0$}]"
+puts $out "route after the repair [report_line $reports/eco_repair_held.txt {^round \d+: .*violations 0$}]"
 puts $out "SLVT [report_line $reports/final_vt.txt {^SLVT.*$}]"
 close $out

@@ -134,3 +134,8 @@ reason = "the second stepping swaps the fill and demand pin groups on the south 
 figure = "changed_cell_share"  # share of the standard cells that the ECO adds, resizes or moves
 value = "(cells_added + cells_resized + cells_moved) / placed_cells"
 max = 0.04
+
+[[goal]]
+figure = "nets_rerouted_bound"  # nets whose wires differ from the base's; bound derived in the ECO's README
+value = "nets_rerouted"
+max = 1000

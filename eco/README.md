@@ -27,9 +27,10 @@ of its inputs changes, and results repeat exactly only at the same `NUM_THREADS`
 | base | `0_base.odb` | copy of the base's final database |
 | pins | `1_pins.odb` | places every pin by the second stepping's pin file and moves the `fill_` and `dmd_` pins; removes the wires of their nets |
 | groute | `2_groute.odb` | global route of the nets without wires |
-| repair | `3_repair.odb` | repeaters on the demand inputs, buffering and sizing in the cones of the moved and re-budgeted ports, legalisation of the changed cells only, global route of their nets |
-| droute | `4_droute.odb` | detailed route of the whole design from the guides, with the base's via-1 keepouts |
-| cuts | `4_cuts.odb` | via-1 corner spacing as in the base flow: router cuts under 23 nm from another via-1 cut get a keepout and the design is routed again; nothing changes without such a pair |
+| repair | `3_repair.odb` | repeaters on the demand inputs, buffering and sizing in the cones of the moved and re-budgeted ports on placement estimates for the changed nets, legalisation of the changed cells only; the nets of changed cells lose their wires |
+| droute | `4_droute.odb` | global and detailed route of the nets without wires, with every other net held (`eco/route_held.py`) and the base's via-1 keepouts |
+| repair on extracted wires | `4_repair.odb` | extraction, repair of slew, capacitance, setup and hold in the same cones, legalisation, and a held route of the nets that this repair changed |
+| cuts | `4_cuts.odb` | via-1 corner spacing as in the base flow, but only the router nets at a close pair lose their wires, and they are routed with the rest held; nothing changes without such a pair |
 | fill | `5_route.odb` | filler cells |
 | final | `6_final.odb`, `6_final.def`, `6_final.gds` | extraction, reports at both corners, GDS |
 | interfaces | `reports/eco_interfaces.txt` | worst slack of the moved and re-budgeted interfaces on the base and on the ECO |
@@ -47,18 +48,34 @@ demand inputs stay east, where the base placed them, so each demand input whose 
 the repair then sizes and may split. The step stops if a clock tree cell, a flop or a clock gate changed. Cells
 that the repair left alone are LOCKED around `detailed_placement`.
 
-The detailed route removes every signal wire and routes the whole design again from the guides, as the
-base's own repair does. An incremental global route on a routed database read from disk left guides that the
-detailed router could not use, and routing only the changed nets can stop on untouched ones (DRT-1231).
+The detailed route changes only the nets that the ECO changed. The router routes every net that has guides and
+does not keep the wires of nets that it is not asked to route, so `eco/route_held.py` holds each routed net for
+the route: its cell pins are disconnected, its wire is detached and special wires of the same shapes stand in
+for it, which the router reads as fixed shapes. After the route, every held net gets its pins and its own wire
+back. A held wire can stand where a new or moved cell needs room. Each non-clock net that a remaining
+violation names, held or new, is then routed again in another round, in an OpenROAD session of its own, after
+a global route gives it guides (at most `ECO_ROUTE_ROUNDS`, 3 rounds of `ECO_ROUTE_ITERATIONS`, 16 router
+passes). Clock nets are never released, so every clock net keeps the base's wires shape for shape, and
+`eco/wire_compare.py` stops the ECO if one does not (`reports/eco_wires.txt`). The attempts that led to this
+method are in run r12.
+
+The repair on extracted wires repeats the first repair's scope with the base's margins of its own repair on
+extracted wires (`ECO_SETUP_MARGIN`, 15 ps, `ECO_HOLD_MARGIN`, `ECO_SLEW_MARGIN`, `ECO_CAP_MARGIN`). After it only
+the nets of the cells that it changes are routed again, so the spread between its extraction and the final one
+is expected to be smaller than after the base's repair, which routes the whole design again. In r10 the base's
+resizer ended its setup repair at +18.5 ps and its hold repair at +10.0 ps on extracted wires, and sign-off read
++13.2 ps and +9.0 ps after the new route.
 
 ## Reports
 
 | Report | Content |
 | --- | --- |
 | `eco_pins.txt` | every moved pin with its old and new x |
-| `eco_cells.txt` | cells added, resized and moved, by kind |
+| `eco_cells.txt`, `eco_routed_cells.txt` | cells added, resized and moved by the repair on estimates and by the repair on extracted wires, by kind |
 | `eco_repair_before.txt`, `eco_repair_after.txt` | interface slack around the repair, on placement estimates for the changed nets |
-| `eco_violations.txt`, `eco_drc.rpt` | detailed router violations |
+| `eco_routed_before.txt`, `eco_routed_after.txt`, `eco_routed_timing.txt` | interface slack and worst slack around the repair on extracted wires |
+| `eco_held.txt`, `eco_repair_held.txt`, `cuts_held.txt` | each route round: nets routed, nets held, router violations (`eco_N_drc.rpt` lists the markers of round N) |
+| `eco_wires.txt` | nets whose connections or wires differ from the base's, and every clock net whose wires moved |
 | `eco_interfaces.txt` | worst setup (SS) and hold (FF) slack of each interface on extracted wires: base with the first-stepping budgets, base with the second-stepping budgets, ECO |
 | `final_*.txt` | the final reports of the base flow, with the ECO's SDC |
 
