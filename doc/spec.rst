@@ -229,8 +229,9 @@ Clocking and modes
 a two-flop ``sync_cell`` or is data held stable under a synchronized
 four-phase handshake, and is bounded by ``set_max_delay
 -ignore_clock_latency`` with hold not checked. There are no clock groups and
-no blanket false paths. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1
-by case analysis. There is no divided or generated clock.
+no blanket false paths. In ``func`` mode ``scan_en`` and ``test_mode`` are 0
+by case analysis, and in ``shift`` mode they are 1. There is no divided or
+generated clock.
 
 Both resets are asynchronous at the pin and pass a ``reset_sync``, which
 asserts at once and releases on the second edge of its clock. Registers use
@@ -240,6 +241,69 @@ domain through a ``reset_sync`` on ``hclk`` followed by a ``sync_cell``.
 
 Each scan chain holds flops of one clock domain: fifteen core chains and one
 fabric chain, stitched by location after global placement.
+
+``scan_en`` is static within each mode, so neither mode times the network
+from the block pin to the SE pins of the 8,339 scan flops and the 321 clock
+gates. Its changes between shift and capture are left to the tester, which
+must hold ``scan_en`` stable at least 3.2 ns before a capture edge and 0.3 ns
+after a shift edge, counted from the edge at the block's clock pin (``clk``
+or ``hclk``). The same window applies when it returns to 1, before the first
+shift edge and after the capture edge. The network is the input buffer and
+227 repair buffers, up to 36 in series, placed for slew and wire length and
+never for delay.
+
+.. list-table:: ``scan_en`` at the SE pins, run r10
+   :header-rows: 1
+
+   * - Stepping
+     - Corner
+     - ``scan_en`` arrival (ps)
+     - Clock arrival (ps)
+     - Stable before capture (ps)
+     - Stable after shift (ps)
+   * - first
+     - SS
+     - 40 to 3,070
+     - 53 to 267
+     - 3,089
+     - 239
+   * - first
+     - FF
+     - 22 to 2,061
+     - 34 to 187
+     - 2,077
+     - 171
+   * - second
+     - SS
+     - 40 to 3,044
+     - 53 to 264
+     - 3,063
+     - 237
+   * - second
+     - FF
+     - 21 to 2,018
+     - 34 to 184
+     - 2,032
+     - 170
+
+The figures were measured in the ``shift`` constraints with ``scan_en`` free
+and changing at the edge at the clock pin, on extracted parasitics with the
+constraints' derates. Stable before capture is the latest ``scan_en`` arrival
+less the earliest clock arrival at the sinks, plus the largest library setup
+at an SE pin. Stable after shift is the latest clock arrival plus the largest
+library hold, less the earliest ``scan_en`` arrival. The window above is the
+worst of these with the larger clock uncertainty of the ``shift`` mode added
+(75 ps setup, 8 ps hold), rounded up to 0.1 ns.
+
+Timing ``scan_en`` in the ``shift`` mode would be the better constraint. Left
+free there with an input delay on the shift clocks, as the scan ports have,
+its changes would be checked against the clocks that the tester drives, and
+repair would build the network for delay and fix hold at the pins nearest the
+input buffer. With ``scan_en`` changing at the clock edge, those pins miss
+hold by up to 206 ps at SS. The window would then follow from the constraint
+and not from a measurement of the finished layout. Repair would alter the
+netlist, so both steppings of run r10 keep the case analysis and the window
+above.
 
 Timing budgets
 --------------
@@ -314,8 +378,48 @@ is above the cells'. With the platform's sheet and via resistances the
 estimate is 0.8 mV in the rails, 0.4 mV in the stacks to M5, 2.1 mV along
 the M5 straps, 3.7 mV in the stacks from M5 to M8, 0.6 mV along M8 and
 0.1 mV into M9, 7.7 mV (1.1%) in all. The stacks from M5 to M8 are the
-largest term. This is an estimate; the sign-off analysis at the workload's
-power has not been run yet.
+largest term.
+
+Sign-off's static analysis at the workload's power (run r10, TT, both
+steppings alike to 0.1 mW) reads more than this sizing assumed, because
+the macros carry their own Liberty power and sign-off adds the limits'
+powers on top, for each instance.
+
+.. list-table:: Power on the workload, run r10, first stepping
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Standard cells: clock network
+     - 4.8
+   * - Standard cells: sequential
+     - 5.6
+   * - Standard cells: combinational
+     - 2.8
+   * - Macros, Liberty power on the workload
+     - about 50.8
+   * - Macros, the limits' powers added by sign-off
+     - 37.0
+   * - Total
+     - 100.9
+
+.. list-table:: Static IR drop, run r10, first stepping
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst instance
+   * - VDD
+     - 12.4 mV (1.77%)
+     - ``clkbuf_leaf_13_clk``
+   * - VSS
+     - 11.5 mV (1.65%)
+     - ``clkbuf_leaf_12_clk``
+
+Both rails stay inside the 2% budget although the macros count twice. The
+cells' own 13.1 mW is a third of the 43 mW that the sizing allowed. The
+drops are estimates, since the macros' power rests on their models and the
+limits.
 
 Verification
 ------------

@@ -65,3 +65,23 @@ eco_dmd_timing: | $(CHECKS_DIR)
 eco_dmd_timing-fault: | $(CHECKS_DIR)
 	$(call expect_fail,eco_dmd_timing_budget,$(call ECO_DMD_TIMING,PORT_REPORT=$(CHECKS_DIR)/eco_dmd_timing_fault.txt \
 	  PORT_FAULT_PS=300),PORT TIMING FAIL: worst setup slack of the dmd_in paths)
+
+# SCAN-ENABLE ARRIVALS
+# A measurement for the tester's scan_en window (*Fandango-PFE specification*, section Clocking and modes): both
+# steppings at SS and FF, scan_en free in the shift constraints, one corner to a session.
+SE_DIR := $(CHECKS_DIR)/scan_enable
+SE_BASE_BUILD ?= build/fandango
+.PHONY: scan_enable_timing
+scan_enable_timing: | $(CHECKS_DIR)
+	@mkdir -p $(SE_DIR)
+	@set -e; for stepping in base eco; do \
+	  if [ $$stepping = base ]; then build=$(SE_BASE_BUILD); sdc=constraints/shift.sdc; \
+	  else build=$(ECO_BUILD); sdc=eco/shift.sdc; fi; \
+	  for corner in ss ff; do \
+	    env BUILD_DIR=$(SE_DIR) SE_CORNER=$$corner SE_ODB=$$build/6_final.odb SE_SPEF=$$build/6_final.spef \
+	      SE_SDC=$$sdc SE_REPORT=$(SE_DIR)/$${stepping}_$$corner.txt \
+	      timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD_TCL) -log $(SE_DIR)/$${stepping}_$$corner.log \
+	      flow/scan_enable_timing.tcl > /dev/null; \
+	    grep -e '^SE pins' -e '^stable' -e '^worst' $(SE_DIR)/$${stepping}_$$corner.txt | sed "s/^/$$stepping $$corner: /"; \
+	  done; \
+	done

@@ -22,6 +22,7 @@ STEPS = [
      ["signoff", "run", "signoff/fandango_eco.toml", "-j", CORES, *SIGNOFF_FLAGS], ["eco"]),
     ("", "ECO: frozen clock tree and changed share", ["make", "eco_compare"], ["eco"]),
     ("", "ECO: floorplan, scan, clock, SLVT and demand-input timing", ["make", "eco_checks"], ["eco"]),
+    ("", "scan_en arrivals at the SE pins", ["make", "scan_enable_timing"], ["base", "eco"]),
     ("views", "hand-off views of both revisions", ["make", "views"], ["base", "eco"]),
     ("", "hand-off views consistent", ["make", "views_check"], ["views"]),
 ]
