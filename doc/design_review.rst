@@ -4,7 +4,9 @@ Design review
 The implementation plan was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. A
 second review of the plan added S1 to S3. S4 was found by a bench experiment on
-the frozen RTL. Each row gives the failing case
+the frozen RTL. E1 to E5 come from a review of the third revision's first fix
+for S4, from the specification and the patch only, by an engineer who had no
+part in the fix; they are open, and the fix is not final (run r14). Each row gives the failing case
 found against the plan, its severity, the fix now in the specification, and
 the test or run that covers it. A cover that has not run yet says so.
 
@@ -105,8 +107,12 @@ the test or run that covers it. A cover that has not run yet says so.
      - The south edge holds 1,193 pins, and the fill group spans about
        130 um, so the second stepping moves the demand pins about 130 um.
      - minor
-     - Figures corrected; the ECO's repeaters are sized for 130 um.
-     - The ECO run's timing report on ``dmd_`` inputs (not run yet).
+     - Figures corrected; the ECO puts a repeater beside each demand pin
+       whose loads lie more than 50 um away.
+     - The second stepping's interface report and ``make eco_dmd_timing``
+       in run r10: the demand pins moved 135.6 um, and the ``dmd_`` inputs
+       met the second stepping's budget with +21.0 ps at SS on extracted
+       wires.
    * - S1
      - Commands can still be accepted after their row's precharge: the
        precharge enters a register at P, so ``pf_valid`` cannot fall before
@@ -149,3 +155,46 @@ the test or run that covers it. A cover that has not run yet says so.
      - ``core_reset`` run, which checks a short reset just inside the
        window where the write is dropped. The minimum pulse width is a rule
        for the neighbour and no test holds it.
+   * - E1
+     - Third revision, first fix: a second short ``rst_n`` pulse that falls
+       just after the first pulse's fabric window closes lets the core take
+       that window's tail for its own. A CTRL write is then answered ERROR
+       and still reaches CTRL (widest failing second pulse about the delay
+       of the ``core_alive`` crossing, 0.08 ns without wire delay).
+     - serious
+     - Open. The core must not take a window that opened before its own
+       reset; the fix is to be redesigned.
+     - Not covered yet: a directed double pulse with a delay on the
+       ``core_alive`` crossing (``core_reset_sweep`` sends single pulses).
+   * - E2
+     - Third revision, first fix: with ``clk`` stopped or not yet running
+       when ``rst_n`` rises, the core never sees the fabric's window and
+       every core-domain register access waits for ever. The frozen RTL
+       does not hang.
+     - serious
+     - Open. Either the interface states the clock requirement or the
+       logic must not depend on it.
+     - Not covered yet: a run that starts ``clk`` 10 to 20 ns after
+       ``rst_n`` rises, then reads a counter.
+   * - E3
+     - Third revision, first fix: the new crossing of ``core_alive`` into
+       ``clk`` needs a bound in the constraints and a reconvergence reason
+       beside the request crossing; the fix's safety rests on the relative
+       delay of the two crossings.
+     - minor
+     - Open, with the constraints of the third revision.
+     - ``crossings`` and ``exceptions`` of the third revision's sign-off
+       (not run yet).
+   * - E4
+     - Third revision, first fix: the documents give no lower bound on the
+       pulse width, two edge counts are off by one, and the argument's
+       "any clock ratio" holds for its first part only.
+     - minor
+     - Open, with the redesign.
+     - Document change only.
+   * - E5
+     - Third revision, first fix: ``u_alive_return_sync`` has no reset, so
+       the power-on reset must cover its flush with both clocks running.
+     - minor
+     - Open, with the redesign.
+     - Four-state simulation of the third revision (not run yet).

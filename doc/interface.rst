@@ -537,9 +537,25 @@ edges after ``rst_n`` falls until four ``hclk`` edges after it rises (two for
 the reset synchronizer, two for the ``sync_cell``). Fabric registers work
 throughout.
 
-``rst_n`` must stay low for at least four ``hclk`` cycles (10 ns). A shorter
-pulse while an AHB write to CTRL waits on the crossing answers the write ERROR
-and can still let it reach CTRL after the reset.
+An access that waits on the crossing when ``rst_n`` falls ends OKAY if the
+fabric sees the core's acknowledge before it sees the reset, and ERROR
+otherwise. What a short pulse may do to such an access depends on the
+revision.
+
+* In the first and second steppings ``rst_n`` must stay low for at least
+  four ``hclk`` cycles (10 ns). This is an erratum of both steppings. A
+  shorter pulse while an AHB write to CTRL waits on the crossing answers the
+  write ERROR and can still let it reach CTRL after the reset.
+* The third revision takes any pulse width and any phase against ``hclk``,
+  down to pulses shorter than a ``clk`` or ``hclk`` cycle. A CTRL write
+  answered ERROR never changes CTRL, a write answered OKAY changes it exactly
+  once, and a core-domain read answers ERROR, or OKAY with the value that the
+  core read for it.
+
+A write that the core took before ``rst_n`` fell is cleared by the reset with
+the rest of the core domain, whichever answer it gets, and counts as not
+changing CTRL. The ERROR window above and the timing of every response are
+the same in all three revisions.
 
 ``hresetn`` alone resets the AHB slave and its half of the register handshake.
 The core domain keeps its configuration and counters and goes on working. An
