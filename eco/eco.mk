@@ -51,21 +51,24 @@ $(ECO_STAMPS)/repair.sha: FORCE $(ECO_BUILD)/2_groute.odb
 	  REPAIR_VT=$(REPAIR_VT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) "DONT_USE=$(DONT_USE)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 
-# The detailed route holds every routed net (eco/route_held.py), in rounds that release the nets that a
-# remaining violation names.
-ECO_ROUTE_ROUNDS ?= 3
+# ECO_ROUTE=full routes the whole design again after each change (eco/droute.tcl), as release 1.1 did.
+# ECO_ROUTE=held routes only the changed nets and holds every other net (eco/route_held.py), in rounds that
+# release the nets that a remaining violation names; it does not sign off yet (run r12).
+ECO_ROUTE ?= full
+ECO_ROUTE_ROUNDS ?= 6
 ECO_ROUTE_ITERATIONS ?= 16
 export ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS
-ECO_ROUTE_SETTINGS = NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+ECO_ROUTE_SETTINGS = NUM_THREADS=$(NUM_THREADS) ECO_ROUTE=$(ECO_ROUTE) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
 $(ECO_STAMPS)/droute.sha: FORCE $(ECO_BUILD)/3_repair.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/route_held.py $(ECO_BUILD)/3_repair.odb $(BASE_KEEPOUTS) \
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/route_held.py eco/droute.tcl $(ECO_BUILD)/3_repair.odb \
+	  $(BASE_KEEPOUTS) \
 	  --set $(ECO_ROUTE_SETTINGS)
 
 $(ECO_STAMPS)/routed_repair.sha: FORCE $(ECO_BUILD)/4_droute.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/repair_routed.tcl eco/route_held.py flow/views_spef.tcl \
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) eco/repair_routed.tcl eco/route_held.py eco/droute.tcl flow/views_spef.tcl \
 	  $(ECO_SDC) $(FUNC_SDC) \
 	  $(ECO_BUILD)/4_droute.odb $(BASE_KEEPOUTS) \
 	  --set $(ECO_ROUTE_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -73,7 +76,8 @@ $(ECO_STAMPS)/routed_repair.sha: FORCE $(ECO_BUILD)/4_droute.odb
 	  REPAIR_VT=$(REPAIR_VT) "DONT_USE=$(DONT_USE)"
 
 $(ECO_STAMPS)/cuts.sha: FORCE $(ECO_BUILD)/4_repair.odb
-	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) flow/cut_keepout.py eco/route_held.py $(ECO_BUILD)/4_repair.odb \
+	@$(ECO_STAMP) --files eco/eco.mk $(ECO_TCL) flow/cut_keepout.py flow/cut_route.tcl eco/route_held.py \
+	  $(ECO_BUILD)/4_repair.odb \
 	  $(BASE_KEEPOUTS) --set $(ECO_ROUTE_SETTINGS)
 
 $(ECO_STAMPS)/fill.sha: FORCE $(ECO_BUILD)/4_cuts.odb
@@ -122,7 +126,12 @@ $(ECO_BUILD)/3_repair.odb: $(ECO_STAMPS)/repair.sha
 $(ECO_BUILD)/4_droute.odb: $(ECO_STAMPS)/droute.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@
+ifeq ($(ECO_ROUTE),held)
 	$(call ECO_TIME,4_droute) $(ECO_ENV) $(PYTHON) eco/route_held.py $(ECO_BUILD)/3_repair.odb $@.part.odb eco
+else
+	ROUTE_IN=$(ECO_BUILD)/3_repair.odb ROUTE_OUT=$@.part.odb ROUTE_TAG=eco \
+	  $(call ECO_OPENROAD_TCL,4_droute) eco/droute.tcl
+endif
 	mv $@.part.odb $@
 
 # REPAIR ON EXTRACTED WIRES
@@ -135,8 +144,13 @@ $(ECO_BUILD)/4_repair.odb: $(ECO_STAMPS)/routed_repair.sha
 	VIEW_ODB=$(ECO_BUILD)/4_droute.odb VIEW_SPEF=$(ECO_BUILD)/4_repair_before.spef \
 	  $(call ECO_OPENROAD_TCL,4_1_extract) flow/views_spef.tcl
 	$(call ECO_OPENROAD_TCL,4_2_repair) eco/repair_routed.tcl
+ifeq ($(ECO_ROUTE),held)
 	$(call ECO_TIME,4_3_repair_route) $(ECO_ENV) ECO_ROUTE_ALLOW_NONE=1 $(PYTHON) eco/route_held.py \
 	  $(ECO_BUILD)/4_repair_placed.odb $@.part.odb eco_repair
+else
+	ROUTE_IN=$(ECO_BUILD)/4_repair_placed.odb ROUTE_OUT=$@.part.odb ROUTE_TAG=eco_repair ROUTE_ALLOW_NONE=1 \
+	  $(call ECO_OPENROAD_TCL,4_3_repair_route) eco/droute.tcl
+endif
 	mv $@.part.odb $@
 
 # VIA-1 CORNER SPACING
@@ -146,10 +160,17 @@ $(ECO_BUILD)/4_repair.odb: $(ECO_STAMPS)/routed_repair.sha
 $(ECO_BUILD)/4_cuts.odb: $(ECO_STAMPS)/cuts.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@ $(ECO_BUILD)/4_cuts_marked.odb $(ECO_BUILD)/4_cuts_routed.odb
+ifeq ($(ECO_ROUTE),held)
 	$(call ECO_OPENROAD_PY,4_4_cuts_mark) flow/cut_keepout.py mark $(ECO_BUILD)/4_repair.odb \
 	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_REPORTS)/cuts_marked.txt $(ECO_REPORTS)/cuts_keepouts.txt --pair-nets
 	$(call ECO_TIME,4_5_cuts_route) $(ECO_ENV) ECO_ROUTE_ALLOW_NONE=1 $(PYTHON) eco/route_held.py \
 	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_BUILD)/4_cuts_routed.odb cuts
+else
+	$(call ECO_OPENROAD_PY,4_4_cuts_mark) flow/cut_keepout.py mark $(ECO_BUILD)/4_repair.odb \
+	  $(ECO_BUILD)/4_cuts_marked.odb $(ECO_REPORTS)/cuts_marked.txt $(ECO_REPORTS)/cuts_keepouts.txt
+	CUT_IN=$(ECO_BUILD)/4_cuts_marked.odb CUT_OUT=$(ECO_BUILD)/4_cuts_routed.odb CUT_TAG=cuts \
+	  $(call ECO_OPENROAD_TCL,4_5_cuts_route) flow/cut_route.tcl
+endif
 	$(call ECO_OPENROAD_PY,4_6_cuts_clear) flow/cut_keepout.py clear $(ECO_BUILD)/4_cuts_routed.odb $@.part.odb \
 	  $(ECO_REPORTS)/cuts_clear.txt
 	mv $@.part.odb $@
@@ -197,13 +218,14 @@ $(ECO_REPORTS)/eco_interfaces.txt: $(ECO_STAMPS)/interfaces.sha
 # WIRES AGAINST THE BASE
 # Every clock net must keep the base's wires shape for shape; the report counts the nets with other shapes.
 $(ECO_STAMPS)/wires.sha: FORCE $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.gds
-	@$(ECO_STAMP) --files eco/eco.mk eco/wire_compare.py $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.odb
+	@$(ECO_STAMP) --files eco/eco.mk eco/wire_compare.py $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.odb \
+	  --set ECO_ROUTE=$(ECO_ROUTE)
 
 $(ECO_REPORTS)/eco_wires.txt: $(ECO_STAMPS)/wires.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@
 	$(call ECO_OPENROAD_PY,8_wires) eco/wire_compare.py $(ECO_BUILD)/0_base.odb $(ECO_BUILD)/6_final.odb \
-	  $@.part --keep-clock
+	  $@.part $(if $(filter held,$(ECO_ROUTE)),--keep-clock)
 	mv $@.part $@
 
 # FROZEN CHECK AND CHANGED-CELL SHARE

@@ -64,8 +64,14 @@ puts $out "pins [report_line $reports/eco_pins.txt {^group dmd:.*$}]"
 puts $out "pins [report_line $reports/eco_pins.txt {^group fill:.*$}]"
 puts $out "cells, repair on estimates [report_line $reports/eco_cells.txt {^total .*$}]"
 puts $out "cells, repair on extracted wires [report_line $reports/eco_routed_cells.txt {^total .*$}]"
-puts $out "global route [report_line $reports/eco_1_overflow.txt {^Total\s.*$}]"
-puts $out "detailed route [report_line $reports/eco_held.txt {^round \d+: .*violations 0$}]"
-puts $out "route after the repair [report_line $reports/eco_repair_held.txt {^round \d+: .*violations 0$}]"
+if {[file exists $reports/eco_held.txt]} {
+  puts $out "global route [report_line $reports/eco_1_overflow.txt {^Total\s.*$}]"
+  puts $out "detailed route, held [report_line $reports/eco_held.txt {^round \d+ check: 0 markers, violations 0$}]"
+  puts $out "route after the repair, held [report_line $reports/eco_repair_held.txt {^round \d+.*violations 0$}]"
+} else {
+  puts $out "global route [report_line $reports/eco_overflow.txt {^Total\s.*$}]"
+  puts $out "detailed route [report_line $reports/eco_violations.txt {^violations \d+$}]"
+  puts $out "route after the repair [report_line $reports/eco_repair_violations.txt {^violations \d+.*$}]"
+}
 puts $out "SLVT [report_line $reports/final_vt.txt {^SLVT.*$}]"
 close $out

@@ -12,11 +12,16 @@ wires are removed, and every held net gets its cell pins and its own wire back, 
 for shape as they went in.
 
 A held wire can stand where a new or moved cell now needs room, and the router then cannot clear the
-violation. Each net that a remaining violation names, held or new, loses its wire and is routed again in the
-next round, after a global route gives it fresh guides. Clock nets are never released, so a violation
-between a clock net and another net reroutes the other one. The rounds are bounded by ECO_ROUTE_ROUNDS (default 3), and each route by
-ECO_ROUTE_ITERATIONS passes of the router (default 16): with the held wires fixed, the count stood between 13
-and 22 from the 7th to the 41st pass in the first trial.
+violation. Each net that a remaining violation of the router or marker of its checker names, held or new,
+loses its wire and is routed again in the next round, after a global route gives it fresh guides; a round
+whose markers name no new net releases every non-clock net within 1 um of them. Clock nets are never
+released, so a violation between a clock net and another net reroutes the other one. The rounds are bounded
+by ECO_ROUTE_ROUNDS (default 6), and each route by ECO_ROUTE_ITERATIONS passes of the router (default 16):
+with the held wires fixed, the count stood between 13 and 22 from the 7th to the 41st pass in the first trial.
+
+This route does not sign off yet: the router does not hold its new wires to the corner-spacing and
+end-of-line rules against the special wires, and sign-off found such markers between new and held wires
+(run r12).
 
 With ECO_ROUTE_ALLOW_NONE=1, a database without unrouted nets is written unchanged; otherwise that is an
 error.
@@ -25,7 +30,8 @@ Each round runs in an OpenROAD session of its own: in one session, the router's 
 that it found unconnected (DRT-0218) for nets that the first round had released.
 
 Usage: python3 route_held.py IN.odb OUT.odb TAG
-TAG names the reports (TAG_N_drc.rpt and TAG_N_violations.txt for round N, TAG_antennas.txt, TAG_held.txt)
+TAG names the reports (TAG_N_drc.rpt, TAG_N_check.rpt and TAG_N_violations.txt for round N, TAG_antennas.txt,
+TAG_held.txt)
 and the logs of the rounds (logs/TAG_N.log). The via-1 keepouts of BASE_KEEPOUTS are in place during the
 route.
 """
@@ -41,16 +47,17 @@ def fail(message):
 
 
 # DRIVER
-# Each round reads the database that the round before it wrote. Exit status 3 of a round asks for another.
+# Each round reads the database that the round before it wrote; exit status 3 of a round asks for another.
 if "--round" not in sys.argv:
     if len(sys.argv) != 4:
         fail("usage: route_held.py IN.odb OUT.odb TAG")
     source, target, tag = sys.argv[1:4]
     build = os.environ["BUILD_DIR"]
-    rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "3"))
+    rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "6"))
     held_report = os.path.join(build, "reports", f"{tag}_held.txt")
-    if os.path.exists(held_report):
-        os.remove(held_report)
+    for stale in (held_report, os.path.join(build, f"{tag}_released.txt")):
+        if os.path.exists(stale):
+            os.remove(stale)
     current = source
     for number in range(1, rounds + 1):
         again = os.path.join(build, f"{tag}_round{number}.odb")
@@ -69,14 +76,15 @@ if "--round" not in sys.argv:
 import odb
 from openroad import Design, Tech
 
-number, source, target, again, tag = int(sys.argv[2]), *sys.argv[3:7]
+number = int(sys.argv[2])
+target, again, tag = sys.argv[4:7]
 reports = os.path.join(os.environ["BUILD_DIR"], "reports")
-rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "3"))
+rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "6"))
 end_iteration = int(os.environ.get("ECO_ROUTE_ITERATIONS", "16"))
 allow_none = os.environ.get("ECO_ROUTE_ALLOW_NONE", "0") == "1"
 tech = Tech()
 design = Design(tech)
-design.readDb(source)
+design.readDb(sys.argv[3])
 block = design.getBlock()
 design.evalTclString("source eco/common.tcl")
 design.evalTclString("set_routing")
@@ -199,20 +207,98 @@ elif result.isdigit():
     violations = int(result)
 else:
     fail(f"the detailed route returned {result!r}")
-
 with open(os.path.join(reports, f"{tag}_held.txt"), "a") as out:
-    out.write(f"round {number}: {len(to_route)} nets routed, {len(held)} held, violations {violations}\n")
+    out.write(f"round {number}: {len(to_route)} nets routed, {len(held)} held, router violations {violations}\n")
     for net in to_route:
         out.write(f"  routed {net.getName()}\n")
 
+# CHECK WITH EVERY NET RELEASED
+# The router does not hold its new wires to the corner-spacing and end-of-line rules against the special
+# wires that stand in for held nets, so its checker runs again on the released database over the round's
+# nets. In this session it still sees the held nets as the router did, and misses those markers too (run
+# r12); in a session of its own it also marks places that r10's base, which passes sign-off, has.
+box = None
+for net in to_route:
+    wire = net.getWire()
+    if wire is None:
+        continue
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    walker = odb.dbWirePathItr()
+    walker.begin(wire)
+    while walker.getNextPath(path):
+        while walker.getNextShape(path_shape):
+            shape = path_shape.shape
+            edges = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            box = edges if box is None else (min(box[0], edges[0]), min(box[1], edges[1]),
+                                             max(box[2], edges[2]), max(box[3], edges[3]))
+check_report = os.path.join(reports, f"{tag}_{number}_check.rpt")
+markers = 0
+if box is not None:
+    margin = 2 * block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    box = (max(box[0] - margin, die.xMin()), max(box[1] - margin, die.yMin()),
+           min(box[2] + margin, die.xMax()), min(box[3] + margin, die.yMax()))
+    design.evalTclString(f"drt::check_drc -output_file {check_report} -box {{{' '.join(map(str, box))}}}")
+    if not os.path.exists(check_report):
+        fail(f"the router's checker wrote no report {check_report}")
+    with open(check_report) as handle:
+        markers = sum(1 for line in handle if line.startswith("violation type"))
+if violations == 0 and markers:
+    violations = f"0 in the route, {markers} in the check"
+elif markers:
+    violations = f"{violations} in the route, {markers} in the check"
+
+with open(os.path.join(reports, f"{tag}_held.txt"), "a") as out:
+    out.write(f"round {number} check: {markers} markers, violations {violations}\n")
+
 # NEXT ROUND
 if violations != 0:
-    report = os.path.join(reports, f"{tag}_{number}_drc.rpt")
-    if not os.path.exists(report):
-        fail(f"the router wrote no DRC report {report}")
-    names = [name for name in marker_nets(report) if block.findNet(name).getSigType() != "CLOCK"]
+    names = set()
+    for report in (os.path.join(reports, f"{tag}_{number}_drc.rpt"), check_report):
+        if os.path.exists(report):
+            names.update(marker_nets(report))
+    names = sorted(name for name in names if block.findNet(name).getSigType() != "CLOCK")
     if not names:
         fail(f"routing violations ({violations}) name no signal net other than clock nets, whose wires stay")
+    # A round that names no net beyond the last one's would only repeat it, so every non-clock net with a
+    # wire within 1 um of a marker is released as well.
+    previous = os.path.join(os.environ["BUILD_DIR"], f"{tag}_released.txt")
+    if number > 1 and os.path.exists(previous):
+        with open(previous) as handle:
+            before = set(handle.read().split())
+        if set(names) <= before:
+            areas = []
+            dbu = block.getDbUnitsPerMicron()
+            for report in (os.path.join(reports, f"{tag}_{number}_drc.rpt"), check_report):
+                if os.path.exists(report):
+                    with open(report) as handle:
+                        for found in re.finditer(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),"
+                                                 r"\s*([-\d.]+)\s*\)", handle.read()):
+                            x1, y1, x2, y2 = (float(value) for value in found.groups())
+                            areas.append(((x1 - 1) * dbu, (y1 - 1) * dbu, (x2 + 1) * dbu, (y2 + 1) * dbu))
+            widened = set(names)
+            for net in block.getNets():
+                if not signal_net(net) or net.getSigType() == "CLOCK" or net.getWire() is None:
+                    continue
+                path = odb.dbWirePath()
+                path_shape = odb.dbWirePathShape()
+                walker = odb.dbWirePathItr()
+                walker.begin(net.getWire())
+                near = False
+                while not near and walker.getNextPath(path):
+                    while walker.getNextShape(path_shape):
+                        shape = path_shape.shape
+                        if any(shape.xMin() <= x2 and shape.xMax() >= x1 and shape.yMin() <= y2 and shape.yMax() >= y1
+                               for x1, y1, x2, y2 in areas):
+                            near = True
+                            break
+                if near:
+                    widened.add(net.getName())
+            print(f"[INFO FLW-0169] the markers repeat, so {len(widened) - len(names)} more nets within 1 um are released")
+            names = sorted(widened)
+    with open(previous, "w") as out:
+        out.write("\n".join(names) + "\n")
     if number == rounds:
         odb.write_db(block.getDataBase(), os.path.join(os.environ["BUILD_DIR"], f"{tag}_failed.odb"))
         fail(f"routing violations remain after {number} rounds: {violations}")

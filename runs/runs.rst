@@ -149,3 +149,23 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,572
      - 56,125
      - r10_release
+   * - r11
+     - clock tree and route stage again from r10's databases, twice (one with glibc's FMA and AVX2 masked); reports byte-equal to r10's
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - r11_machines
+   * - r12 held
+     - second stepping on r10's base with the held route, full sign-off (FAIL on routing and drc)
+     - +13.8
+     - 0
+     - +8.9
+     - 0
+     - 0 router; 178 sign-off routing markers, 65 DRC markers
+     - 23,572
+     - 56,134
+     - r12_eco_route

@@ -28,9 +28,9 @@ of its inputs changes, and results repeat exactly only at the same `NUM_THREADS`
 | pins | `1_pins.odb` | places every pin by the second stepping's pin file and moves the `fill_` and `dmd_` pins; removes the wires of their nets |
 | groute | `2_groute.odb` | global route of the nets without wires |
 | repair | `3_repair.odb` | repeaters on the demand inputs, buffering and sizing in the cones of the moved and re-budgeted ports on placement estimates for the changed nets, legalisation of the changed cells only; the nets of changed cells lose their wires |
-| droute | `4_droute.odb` | global and detailed route of the nets without wires, with every other net held (`eco/route_held.py`) and the base's via-1 keepouts |
-| repair on extracted wires | `4_repair.odb` | extraction, repair of slew, capacitance, setup and hold in the same cones, legalisation, and a held route of the nets that this repair changed |
-| cuts | `4_cuts.odb` | via-1 corner spacing as in the base flow, but only the router nets at a close pair lose their wires, and they are routed with the rest held; nothing changes without such a pair |
+| droute | `4_droute.odb` | global route of the nets without wires, and detailed route of the whole design from the guides with the base's via-1 keepouts (`eco/droute.tcl`); with `ECO_ROUTE=held`, of the nets without wires only, every other net held (`eco/route_held.py`) |
+| repair on extracted wires | `4_repair.odb` | extraction in a session of its own, repair of slew, capacitance, setup and hold in the same cones, legalisation, and a route as in the droute step if the repair changed a cell |
+| cuts | `4_cuts.odb` | via-1 corner spacing as in the base flow; with `ECO_ROUTE=held` only the router nets at a close pair lose their wires and are routed with the rest held; nothing changes without such a pair |
 | fill | `5_route.odb` | filler cells |
 | final | `6_final.odb`, `6_final.def`, `6_final.gds` | extraction, reports at both corners, GDS |
 | interfaces | `reports/eco_interfaces.txt` | worst slack of the moved and re-budgeted interfaces on the base and on the ECO |
@@ -48,23 +48,37 @@ demand inputs stay east, where the base placed them, so each demand input whose 
 the repair then sizes and may split. The step stops if a clock tree cell, a flop or a clock gate changed. Cells
 that the repair left alone are LOCKED around `detailed_placement`.
 
-The detailed route changes only the nets that the ECO changed. The router routes every net that has guides and
-does not keep the wires of nets that it is not asked to route, so `eco/route_held.py` holds each routed net for
-the route: its cell pins are disconnected, its wire is detached and special wires of the same shapes stand in
-for it, which the router reads as fixed shapes. After the route, every held net gets its pins and its own wire
-back. A held wire can stand where a new or moved cell needs room. Each non-clock net that a remaining
-violation names, held or new, is then routed again in another round, in an OpenROAD session of its own, after
-a global route gives it guides (at most `ECO_ROUTE_ROUNDS`, 3 rounds of `ECO_ROUTE_ITERATIONS`, 16 router
-passes). Clock nets are never released, so every clock net keeps the base's wires shape for shape, and
-`eco/wire_compare.py` stops the ECO if one does not (`reports/eco_wires.txt`). The attempts that led to this
-method are in run r12.
+By default (`ECO_ROUTE=full`) the detailed route removes every signal wire, the clock nets included, and routes
+the whole design again from the guides, as the base's repair stage does and as release 1.1 did; the repair on
+extracted wires routes the whole design once more if it changed a cell. The clock cells stay, and their wires
+are routed again (in r10 the core clock's mean insertion moved from 254.0 to 251.7 ps).
+
+`ECO_ROUTE=held` routes only the nets that the ECO changed and keeps every clock net shape for shape. It does
+not sign off yet, so it is not the default (run r12). The router routes every net that has guides and does not
+keep the wires of nets that it is not asked to route, so `eco/route_held.py` holds each routed net for the
+route: its cell pins are disconnected, its wire is detached and special wires of the same shapes stand in for
+it, which the router reads as fixed shapes. After the route, every held net gets its pins and its own wire back.
+A held wire can stand where a new or moved cell needs room. Each non-clock net that a remaining router
+violation or checker marker names, held or new, is then routed again in another round, in an OpenROAD session
+of its own, after a global route gives it guides (at most `ECO_ROUTE_ROUNDS`, 6 rounds of
+`ECO_ROUTE_ITERATIONS`, 16 router passes). When a round's markers name no net beyond the previous round's, every
+non-clock net with a wire within 1 um of a marker is released too. Clock nets are never released, and
+`eco/wire_compare.py` stops the ECO if a clock net's wires differ from the base's. The miss: the router does
+not hold its new wires to the corner-spacing and end-of-line rules against the special wires, and its checker
+(`drt::check_drc`) sees the held nets as it routed them in the same session, so sign-off's `routing` and `drc`
+found 178 and 65 markers between new and held wires on r10's base. In a session of its own, the checker marks
+297 places on r10's own base (which passes sign-off) in the same window, so its markers cannot be taken as they
+come; telling new markers from those of the base is the next step.
+
+`make eco` ends with `reports/eco_wires.txt`, the nets whose connections or wires differ from the base's, and
+the clock nets whose wires moved (`eco/wire_compare.py`; with `ECO_ROUTE=held` it stops on a moved clock net).
 
 The repair on extracted wires repeats the first repair's scope with the base's margins of its own repair on
-extracted wires (`ECO_SETUP_MARGIN`, 15 ps, `ECO_HOLD_MARGIN`, `ECO_SLEW_MARGIN`, `ECO_CAP_MARGIN`). After it only
-the nets of the cells that it changes are routed again, so the spread between its extraction and the final one
-is expected to be smaller than after the base's repair, which routes the whole design again. In r10 the base's
-resizer ended its setup repair at +18.5 ps and its hold repair at +10.0 ps on extracted wires, and sign-off read
-+13.2 ps and +9.0 ps after the new route.
+extracted wires (`ECO_SETUP_MARGIN`, 15 ps, `ECO_HOLD_MARGIN`, `ECO_SLEW_MARGIN`, `ECO_CAP_MARGIN`), since it is
+followed by a route, as the base's repair is. In r10 the base's resizer ended its setup repair at +18.5 ps and its
+hold repair at +10.0 ps on extracted wires, and sign-off read +13.2 ps and +9.0 ps after the new route of the
+whole design, so the margins cover that spread. Extraction runs in a session of its own and writes only the
+SPEF, because it reorders the wires of the database that it reads and drops the router's patches.
 
 ## Reports
 
@@ -83,7 +97,11 @@ resizer ended its setup repair at +18.5 ps and its hold repair at +10.0 ps on ex
 
 `signoff/fandango_eco.toml` holds the base's macros, modes and goals with the ECO's SDC files. Its limits file
 `signoff/fandango_eco.limits.toml` carries the second-stepping port budgets and is included ahead of the base's,
-so that its entries bind for the `dmd_` inputs and the `rsp_` outputs. The `[frozen]` table compares the ECO
+so that its entries bind for the `dmd_` inputs and the `rsp_` outputs. A second goal bounds `nets_rerouted`, sign-off's
+count of nets whose wires differ from the base's, at 1,000. The ECO changes 788 nets on r10's base (run
+r12): the 598 nets of the moved pins and about 190 nets of the cells that the two repairs add, resize or move.
+The bound is that count with a quarter more for the neighbours that the router may have to move, rounded up.
+The default route of the whole design misses it (over 30,000), and the miss stands in `signoff/pending`. The `[frozen]` table compares the ECO
 with the base's final database (clock tree, outline, ports, pins, pin order and logic), with the `fill_` and
 `dmd_` pins excepted, and a goal bounds the share of added, resized and moved cells at 4%.
 

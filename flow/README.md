@@ -36,6 +36,15 @@ therefore reruns nothing.
 All settings are in `flow/config.mk`, grouped by stage, and any of them can be given on make's command line.
 `NUM_THREADS` goes to every OpenROAD step, and results repeat exactly only with the same value.
 
+On one machine every run at the same `NUM_THREADS` has repeated byte for byte, under any load (runs r08 and r10,
+and the reruns of the clock-tree and route stages in r11, one of them with glibc's FMA and AVX2 paths masked).
+A rebuild of release 1.1 on another machine of the same kind (AMD EPYC, 15 cores) repeated synthesis,
+placement and the clock tree, and its route stage (`5_1_groute`) and everything after it differed: setup
++19.6 ps against +13.2, hold +5.3 ps against +9.0, 56,011 placed cells against 56,059, core insertion 246.9 ps
+against 254.0 (run r11). The cause is not found, since that machine's logs and CPU flags are not available
+here, so the flow does not remove it. Counts that follow the layout, such as the second stepping's changed
+cells and rerouted nets, can therefore differ between machines by more than sign-off's record allows.
+
 The core is 284.04 by 142.02 um (5,260 sites by 526 rows), the planned 284 by 142 um snapped to the site and
 row grid. The die keeps the 2:1 shape, with a margin of 1.08 um above and below the core and 2.16 um at the
 sides. `CORE_WIDTH` and `CORE_HEIGHT` are the only place where the outline is set.
@@ -197,14 +206,16 @@ reads every router via-1 cut after the repair and lists each one under 23 nm, co
 cut or another net's (`reports/cuts_marked.txt`). For each such cell cut it puts a via-1 routing obstruction
 5 nm wider than the cut, so that the router's own 18 nm keeps 23 nm, removes every signal wire, and
 `flow/cut_route.tcl` routes the design again from the guides of the repair's global route. Routing only the
-nets at the pairs stopped the router with DRT-1231 on an untouched pin, as in the repair. The obstructions are
+nets at the pairs stopped the router with DRT-1231 on an untouched pin, as in the repair (the second stepping
+routes only those nets, with the rest held, and passes `--pair-nets`). The obstructions are
 then removed, the cuts are read again, and the stage stops if any pair is left (`reports/cuts_clear.txt`). With
 no pair, the stage changes nothing. The keepouts are written to `reports/cuts_keepouts.txt`, and the second
 stepping's route starts with them. The corner rules for cuts without end-caps (V1.S.3, 30 nm, and V1.S.4,
 27 nm) are not read here: on r08's base the script counted 1,911 diagonal pairs at 25.5 nm, all on the grid
-with end-caps, and the deck marked none of them in the windows that sign-off sampled. A weakness: the script
-does not stop when it reads no router cut or no cell cut at all; it relies on the stages before it, which stop on
-unrouted nets, and on sign-off's DRC.
+with end-caps, and the deck marked none of them in the windows that sign-off sampled. The script stops when it
+reads no router cut or no cell cut, since it would then find no pair for want of input; on r10's placed
+database it stopped with "no router via-1 cut read" (exit status 1), and on r10's `5_4_cuts.odb` it read
+176,018 router cuts and 126,960 cell cuts.
 
 Detailed routing is most of the run, so the filler cells are a step of their own with its own stamp (`flow/fill.tcl`). Every row is
 filled with FILLER cells of the flavour beside them (the placer stops with DPL-0050 when a flavour has none),
