@@ -15,10 +15,16 @@ database, with the same RTL, netlist function and clock tree.
 
 ![Second stepping, run r10: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
-**Status: signed off.** Release 1.1 (run r10) built both revisions from an empty build folder and ran
-`signoff run` in full on each: `SIGNOFF PASS fandango` (27 checks passed) and `SIGNOFF PASS fandango_eco`
-(28 passed), the rest not applicable. Every own script, the ECO comparison and the views passed (`make signoff`:
-13 steps passed, 0 failed). `signoff/pending` is empty. What sign-off leaves out is listed below.
+**Status: release 1.1 is signed off on the machine that built it; release 1.2 is not built yet.** Release 1.1
+(run r10) built both revisions from an empty build folder on one machine and ran `signoff run` in full on each:
+`SIGNOFF PASS fandango` (27 checks passed) and `SIGNOFF PASS fandango_eco` (28 passed), the rest not applicable,
+and every own script passed. A rebuild of release 1.1 on another machine of the same kind gave another layout
+from the route stage on: the first stepping signed off there, and the second stepping failed on one moved
+demand pin's slew and on the recorded changed-cell share (run r11). Since then the second stepping repairs its
+changed cones again on extracted wires after its route. Routing only its changed nets, with every clock net
+kept, was tried three ways (run r12); the best keeps every clock wire and rewires 852 nets but leaves routing
+and DRC markers at sign-off, so the default route is still the whole design's and the goal on rerouted nets
+stands in `signoff/pending`. What sign-off leaves out and what is open are listed below.
 
 ## Targets and results
 
@@ -32,18 +38,24 @@ database, with the same RTL, netlist function and clock tree.
 | Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 66 added, 87 resized, 48 moved of 56,125 (`frozen`) |
 | Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged |
 | Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) |
-| Starting utilization | 52% | 51.2% (sign-off's count); 57% after repair | unchanged |
+| Starting utilization | 52% | 51.2% (floorplan check: 5,702 um2 of synthesized cells and 15,497 um2 of macros on 41,420 um2); 54.5% placed | unchanged |
 | SLVT share | at most 25% of instances | 2.05% | 2.24% |
 | Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 251.7 ps |
 | Core skew | at most 80 ps | 50.3 ps, SS, extracted | 47.7 ps |
 | Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) |
 | Changed instances | at most 4% | n/a | 0.36% (`goals`) |
+| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 32,192 (`frozen`); held route on r10's base (r12): 852, not signed off |
 | Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 |
 | DRC | no class beyond a stock block's | pass, 90 of 450 windows (r08: 1 marker of V1.S.2) | pass, 90 of 450 windows (r08: the same marker) |
-| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; pass; 100.93 mW | pass; pass; 100.99 mW |
+| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.77% (12.4 mV), VSS 1.65% (11.5 mV); 100.93 mW | pass; VDD 1.78% (12.4 mV), VSS 1.65% (11.5 mV); 100.99 mW |
 | Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL |
 | Scan shift through all 16 chains | every chain | pass | pass |
+
+Of the 100.93 mW, 13.1 mW are standard cells (clock network 4.8, sequential 5.6, combinational 2.8) and 87.8 mW
+the macros: their own Liberty power on the workload (about 50.8 mW) and the limits' 37.0 mW, which sign-off
+adds for each instance, so the drop counts the macros above the power grid's sizing (*Fandango-PFE
+specification*, section Power grid).
 
 Every figure of both steppings is from run r10 (release 1.1), built from an empty build folder at commit
 5428684; sign-off's figures of both are in `runs/signoff.csv`, and coverage and mutants are from the same
@@ -52,6 +64,12 @@ added in r09 moved no cell, and the final timing, clock and area reports came ou
 the runs table (`runs/runs.rst`).
 
 ## Releases
+
+Release 1.2 has not been built. The default second stepping (whole-design route, repair on extracted wires and
+a second whole-design route) ran once on r10's base: the repair found setup at +18.5 ps and hold at +8.1 ps
+after the first route, changed 12 cells, and both routes ended with no router violation. Sign-off was not run
+on it, and `runs/signoff.csv` still holds r10's figures, which the release run must record anew for the second
+stepping.
 
 Release 1.1 is commit 5428684 (tag v1.1), and its run is r10 (`runs/r10_release.rst`). `make signoff
 NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` ran in a checkout with an empty build folder; it started
@@ -90,6 +108,29 @@ adds no check of its own for them, except where one is named:
 - `crossings`: structure only; Gray coding, pulse widths and data stability are left to the bench.
 - `sdc`, second stepping: `design.json` names `constraints/func.sdc` as the flow's SDC, while the second
   stepping's `func` mode reads `eco/func.sdc`, which holds its own port budgets.
+
+## Open items
+
+- Machines: a rebuild on another machine of the same kind repeated synthesis, placement and the clock tree,
+  and its route stage and everything after it differed (run r11). Its cause is not found, since that machine's
+  logs and CPU flags are not available here; on this machine the route stage repeats byte for byte, also with
+  glibc's FMA and AVX2 paths masked. Counts that follow the layout, above all the second stepping's
+  changed-cell share and rerouted nets, can then differ from `runs/signoff.csv` by more than `record`'s 2%.
+- DRC: not every window is known to be clean (sign-off and the probes each ran 90 of the 450 windows).
+- LVS of the hand-off views at a top was not run.
+- `scan_en` is held by case analysis in both modes, so no check times it; the tester's window comes from a
+  measurement (*Fandango-PFE specification*, section Clocking and modes). Timing it in the shift mode would
+  change the netlist and waits for a later stepping.
+- Second stepping's route: the held route (`ECO_ROUTE=held`) keeps every clock net and rewires 852 nets, but
+  sign-off found 178 routing and 65 DRC markers between its new and held wires on r10's base, which the router
+  does not check against the held nets' special wires (run r12). The default route of the whole design changes
+  over 30,000 nets and moves the clock wires, so the goal of at most 1,000 rerouted nets is missed and stands in
+  `signoff/pending`.
+- Release 1.2 (both revisions from an empty build folder with `record` compared) was not run: a run takes over
+  three hours, and the second stepping's route changed until late in this work.
+- Third revision: the sweep of short core resets fails on the frozen RTL (40 of 540 cases) and passes with a
+  first fix, but the fix's review found two serious holes (*Design review*, rows E1 and E2), so the fix is not
+  final and its ECO has not started (run r14).
 
 ## RTL freeze
 
@@ -135,8 +176,9 @@ needs Debian's `rumur` and a C compiler.
 It runs the reference model's self-test, checks that the bench cases match
 the model, runs `signoff run signoff/fandango.toml --only
 lock,design,bench,mutants,coverage`, the four-state simulation, the flow through
-placement, `signoff run --early` on the placed database and the floorplan
-and scan check, and ends with one line `checks: N passed, N failed`. CI
+placement, `signoff run --early` on the placed database, the floorplan
+and scan check, and the via-1 script on the placed database, which must stop
+for want of router cuts. It ends with one line `checks: N passed, N failed`. CI
 (`.ci/run`) calls it.
 
 ## Other targets
@@ -145,7 +187,7 @@ and scan check, and ends with one line `checks: N passed, N failed`. CI
 | --- | --- |
 | `make synth floorplan place groute` | flow stages into `build/fandango/` |
 | `make cts route final` | clock tree, routing, final database and GDS of the first stepping |
-| `make eco` | the second stepping from the first's final database, into `build/fandango_eco/` (see `eco/README.md`) |
+| `make eco` | the second stepping from the first's final database, into `build/fandango_eco/` (see `eco/README.md`; `ECO_ROUTE=held` routes only the changed nets, which does not sign off yet) |
 | `make eco_compare` | the second stepping's frozen check and changed-cell share against the first |
 | `make views` | hand-off views of both revisions under `build/views/` (see the integration notes) |
 | `make signoff` | both revisions from RTL, the views, `signoff run` in full on `fandango` and `fandango_eco`, and every own script, ending with one summary line |
@@ -153,3 +195,4 @@ and scan check, and ends with one line `checks: N passed, N failed`. CI
 | `make coverage` | bench, mutants and coverage through `signoff` |
 | `make scan_sim clock_report vt_share` | own checks on the first stepping's latest database |
 | `make eco_checks` | the same checks on the second stepping, with its pin order, and the timing of the `dmd_` inputs |
+| `make scan_enable_timing` | arrival of `scan_en` at every SE pin of both steppings at SS and FF, with `scan_en` free (a measurement for the tester's window) |
