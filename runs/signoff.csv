@@ -24,17 +24,18 @@ fandango_eco,bench_hit_latency_cycles,4
 fandango_eco,bench_prefetch_latency_cycles,6
 fandango_eco,bench_prefetches_per_kilocycle,1000
 fandango_eco,bench_transfers_per_kilocycle,1000
-fandango_eco,cell_area_um2,7878.38
-fandango_eco,changed_cell_share,0.00358129
+fandango_eco,cell_area_um2,7879.08
+fandango_eco,changed_cell_share,0.00379449
 fandango_eco,core_area_um2,41420.2
 fandango_eco,die_area_um2,42672.9
 fandango_eco,excepted_endpoints,298
 fandango_eco,exceptions,15
-fandango_eco,hold_slack_ns,0.007105
+fandango_eco,hold_slack_ns,0.008966
 fandango_eco,max_delays_ns,3
+fandango_eco,nets_rerouted_bound,32621
 fandango_eco,period_ns,1.111
 fandango_eco,power_mw,100.992
-fandango_eco,setup_slack_ns,0.019405
+fandango_eco,setup_slack_ns,0.011545
 fandango_eco,synth_cells,46263
 fandango_eco,timed_endpoints,38922
-fandango_eco,wire_length_um,619548
+fandango_eco,wire_length_um,619813
