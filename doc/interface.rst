@@ -554,8 +554,12 @@ revision.
 
 A write that the core took before ``rst_n`` fell is cleared by the reset with
 the rest of the core domain, whichever answer it gets, and counts as not
-changing CTRL. The ERROR window above and the timing of every response are
-the same in all three revisions.
+changing CTRL. The ERROR window above holds in all three revisions for
+accesses that start in it. In the third revision an access that already waits
+on the crossing when ``rst_n`` falls ends on the core's answer. It ends ERROR
+when the core refuses the request, about 10 ns after the fall, or OKAY when
+the core serves it after the reset. Such an access waits while ``clk`` is
+stopped, as every core-register access does.
 
 ``hresetn`` alone resets the AHB slave and its half of the register handshake.
 The core domain keeps its configuration and counters and goes on working. An

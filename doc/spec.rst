@@ -308,118 +308,83 @@ above.
 Register handshake across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The third revision's fix described here is a first design. Its review
-found two serious holes, a second short pulse and a stopped ``clk``
-(*Design review*, rows E1 and E2), so it is not final.
-
 A core-register access is a four-phase handshake. The fabric raises
 ``request`` and holds the address, direction and write data behind it. The
 core serves the request on its synchronized copy and raises ``core_ack``, and
 the fabric completes the access on its synchronized copy of the acknowledge.
-When the fabric sees the core in reset (``core_in_reset``) it drops the
-request instead and answers ERROR.
+It raises the next request only once the acknowledge is seen low again.
 
 In the first and second steppings the two halves see a core reset at
 different times. The core's half is cleared at the first ``clk`` edge after
 ``rst_n`` falls and is released two ``clk`` edges after it rises. The fabric
-sees the reset two or three ``hclk`` edges after the fall and drops the
-request at the next edge. After a pulse shorter than about 5 ns the core
+sees the reset two or three ``hclk`` edges after the fall, and then drops the
+request and answers ERROR. After a pulse shorter than about 5 ns the core
 therefore leaves reset while the request is still up, or it receives a
 request that the fabric raised just before it saw the reset. The core takes
 that request as new and serves it, and the fabric answers it ERROR. A read
 can be served twice in the same way, and its data can then change while the
 fabric loads it.
 
-The table follows a write of 0x61 to CTRL, which holds 0x50. A 1.5 ns pulse
-falls 2.25 ns after the request rose, and times are counted from the fall.
+The third revision lets the core decide the answer. The fabric's view of the
+reset is always late, while the core knows whether it served a request
+after its own reset.
 
-.. list-table:: CTRL write across a short core reset
-   :header-rows: 1
+* The core refuses a request that is up during its reset or when the reset
+  ends. Such a request may have been served before the reset, and the
+  reset has undone that. ``core_armed`` is cleared by the core reset and set
+  once the core sees ``request`` low. The core serves a request only while
+  ``core_armed`` is set.
+* ``core_refuse`` is set while the core sees a request up and
+  ``core_armed`` is clear, in reset or not. It returns to ``hclk`` through a
+  new ``sync_cell``, ``u_refuse_sync``, beside the acknowledge.
+* Once the fabric has raised a request, it ends the access only on the
+  core's answer: OKAY on the acknowledge, ERROR on the refusal. A core reset
+  seen while the request is up no longer ends the access. Without a request
+  up, a core seen in reset or a refusal still seen from an earlier access
+  ends it with ERROR at once. The fabric raises a request only when both
+  the acknowledge and the refusal are seen low.
+* ``u_request_sync`` is no longer cleared by the core reset. Cleared, it
+  would show a request that is up as low for two edges after the reset, and
+  the core would take that for the low that arms it.
 
-   * - Time (ns)
-     - Fabric
-     - Core, first and second steppings
-     - Core, third revision
-   * - 0
-     - ``rst_n`` falls
-     - reset asserted
-     - reset asserted
-   * - 0.41
-     -
-     - request arrives, but the reset clears the handshake and CTRL
-     - the same, and ``core_stale`` is set
-   * - 1.50
-     - ``rst_n`` rises
-     -
-     -
-   * - 3.75
-     -
-     - out of reset, request synchronizer starts again
-     - out of reset, ``core_stale`` still set
-   * - 5.25
-     - sees the core in reset, drops the request and answers ERROR
-     -
-     -
-   * - 5.97
-     -
-     - request seen up and served, CTRL becomes 0x61 and stays
-     - request seen up and refused, ``window_seen`` set, CTRL stays 0x11
-   * - 10.25
-     - reset window ends
-     -
-     -
-   * - 12.64
-     -
-     -
-     - ``core_stale`` cleared
+These are two flops on ``clk``, the two-flop synchronizer on ``hclk`` and a
+few gates. The request synchronizer loses its reset.
 
-The third revision keeps the fabric side as it is. The core instead waits out
-the fabric's reset window.
+The argument has four parts.
 
-* ``core_alive`` returns to ``clk`` through a new ``sync_cell``,
-  ``u_alive_return_sync``, whose output is ``alive_seen``. It is not cleared
-  by the core reset, because the zeros of the reset flush would pass for the
-  window.
-* ``window_seen`` is cleared by the core reset and set while ``alive_seen``
-  is 0.
-* ``core_stale`` is set by the core reset and cleared when ``window_seen``
-  and ``alive_seen`` are both 1. While it is set the core neither serves a
-  request nor acknowledges one.
+* The core serves a request at most once after its last reset. It serves
+  only on the edge where ``core_ack`` rises, and ``core_ack`` stays up until
+  the request is seen low. A reset clears ``core_armed`` too, so a request
+  still up after it is refused and never served again.
+* For every request that the fabric raises, the core answers exactly one
+  way while the request is up. ``core_armed`` changes only while the core
+  sees the request low, so a request that rises while it is set is served,
+  and one that rises while it is clear is refused until it is dropped. A
+  later reset turns an acknowledge into a refusal, and the reset undoes the
+  served access. Both answers are levels that hold until the fabric drops
+  the request, so the fabric cannot miss them.
+* A refusal or acknowledge left from an earlier request cannot answer a new
+  one, because the fabric raises a request only when both are seen low, and
+  each falls only after the core has seen the request low.
+* The answer follows the access. A write answered OKAY was served once, and
+  served after the last core reset unless the reset came after the
+  acknowledge. A write answered ERROR was refused, so it was not served
+  after the last reset. A read answered OKAY carries the data that the core
+  read when it served it, since ``core_read_data`` is loaded only then.
 
-These are four flops on ``clk`` and about six gates. The new crossing is a
-plain synchronizer from ``core_alive`` into ``clk``. No flop is added on
-``hclk``, and the request and acknowledge crossings are unchanged.
+The argument holds for any pulse width, any number of pulses, any clock
+ratio and either resolution of each synchronizer. It needs ``clk`` to run.
+A request that is up while ``clk`` is stopped waits for it, as it does in
+the first and second steppings. A pulse seen by the core and not by the
+fabric, below the flops' minimum pulse width, still ends in a refusal or an
+acknowledge.
 
-The argument has three parts.
-
-* The fabric drops only requests that it raised before its reset window
-  opened. It drops each of them at the window's first edge, no later
-  than the edge after which ``core_alive`` rises. Counted from those
-  ``hclk`` edges, the core's path to serving a request is one flop longer
-  through ``alive_seen`` and ``core_stale`` than through ``core_request``.
-  The dropped request has therefore reached the core as 0 before
-  ``core_stale`` falls, for any clock ratio and either resolution of each
-  synchronizer. Every request that the core serves after its reset is raised
-  after the window and is answered OKAY.
-* The window has to reach the core after its reset ends, because
-  ``window_seen`` is cleared during the reset. The window ends four ``hclk``
-  edges after ``rst_n`` rises, 7.5 ns at the earliest. The core leaves reset
-  within four ``clk`` edges of the rise, 4.4 ns with a late resolution, so it
-  sees ``alive_seen`` at 0 for at least three edges.
-* ``core_stale`` falls at most four ``clk`` edges (4.4 ns) after the window
-  ends. The core serves the first request after the window no earlier than
-  two ``hclk`` cycles and two ``clk`` edges after it ends (7.2 ns).
-  Accesses outside a reset keep their timing.
-
-A write that the core served before ``rst_n`` fell is still answered ERROR
-when the fabric sees the reset before the acknowledge. The reset then clears
-CTRL, as it does after a write answered OKAY.
-
-Both reset synchronizers take ``rst_n`` from the same pin, so every pulse
-that resets the core also opens the fabric's window. A pulse seen by one and
-not the other, below the flops' minimum pulse width, would leave
-``core_stale`` set and hold every core-register access until the next core
-reset.
+An access that waits on the crossing when the core reset comes now ends
+later with ERROR than in the first and second steppings: two or three
+``clk`` edges for the core to see the request in reset and two or three
+``hclk`` edges for the refusal, about 10 ns after the fall. Accesses that
+start while the core is seen in reset still end ERROR at once, and accesses
+outside a reset keep their timing.
 
 Timing budgets
 --------------

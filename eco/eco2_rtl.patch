@@ -1,44 +1,87 @@
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
-@@ -191,6 +191,9 @@
+@@ -113,6 +113,7 @@
+   logic        request_enable;
+   logic [2:0]  request_conf_min;
+   logic        ack_seen;
++  logic        refuse_seen;
+   logic [31:0] core_read_data;
+ 
+   always_ff @(posedge hclk) begin
+@@ -140,15 +141,17 @@
+           error_q   <= 1'b1;
+           bus_state <= BUS_IDLE;
+         end
++        // Once the request is up, only the core's answer ends the access, because the core may already
++        // have served it after a reset that the fabric sees only now.
+         BUS_CORE: begin
+-          if (core_in_reset) begin
+-            request   <= 1'b0;
+-            error_q   <= 1'b1;
+-            bus_state <= BUS_ERROR;
+-          end else if (request && ack_seen) begin
++          if (request && ack_seen) begin
+             request   <= 1'b0;
+             ready_q   <= 1'b1;
+             bus_state <= BUS_IDLE;
++          end else if (request ? refuse_seen : (core_in_reset || refuse_seen)) begin
++            request   <= 1'b0;
++            error_q   <= 1'b1;
++            bus_state <= BUS_ERROR;
+           end else if (!request && !ack_seen) begin
+             request <= 1'b1;
+           end
+@@ -191,15 +194,30 @@
    logic core_request;
    logic core_ack;
    logic core_act;
-+  logic alive_seen;
-+  logic window_seen;
-+  logic core_stale;      // a request may predate the fabric's reset window
++  logic core_armed;      // request seen low since the core reset
++  logic core_refuse;
  
++  // Not cleared by the core reset, so that a request still up is seen as up when the reset ends
    sync_cell u_request_sync (
      .clk    (clk),
-@@ -199,15 +202,29 @@
+-    .reset_n(reset_n),
++    .reset_n(1'b1),
+     .d      (request),
      .q      (core_request)
    );
  
 -  assign core_act = core_request & !core_ack;
-+  // Not cleared by the core reset, whose flush would pass for the fabric's reset window
-+  sync_cell u_alive_return_sync (
-+    .clk    (clk),
-+    .reset_n(1'b1),
-+    .d      (core_alive),
-+    .q      (alive_seen)
-+  );
++  assign core_act = core_request & !core_ack & core_armed;
 +
-+  assign core_act = core_request & !core_ack & !core_stale;
++  // A request that is up during the core reset, or when it ends, may have been served before the reset.
++  // The core refuses it and serves only requests that rise after it has seen the request low.
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      core_armed  <= 1'b0;
++      core_refuse <= core_request;
++    end else begin
++      core_armed  <= core_armed | !core_request;
++      core_refuse <= core_request & !core_armed;
++    end
++  end
  
-+  // After a short core reset a request that the fabric will answer ERROR can still reach the core.
-+  // The core therefore serves nothing until the fabric has opened its reset window and closed it again.
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-       core_ack      <= 1'b0;
-+      window_seen   <= 1'b0;
-+      core_stale    <= 1'b1;
+@@ -207,7 +225,7 @@
        ctrl_enable   <= 1'b1;
        ctrl_conf_min <= 3'd1;
      end else begin
 -      core_ack <= core_request;
-+      core_ack <= core_request & !core_stale;
-+      if (!alive_seen) window_seen <= 1'b1;
-+      if (window_seen && alive_seen) core_stale <= 1'b0;
++      core_ack <= core_request & core_armed;
        if (core_act && request_write && request_index == INDEX_CTRL) begin
          ctrl_enable   <= request_enable;
          ctrl_conf_min <= request_conf_min;
+@@ -232,4 +250,11 @@
+     .q      (ack_seen)
+   );
+ 
++  sync_cell u_refuse_sync (
++    .clk    (hclk),
++    .reset_n(fabric_reset_n),
++    .d      (core_refuse),
++    .q      (refuse_seen)
++  );
++
+ endmodule
