@@ -14,6 +14,7 @@ include flow/flow.mk
 include model/model.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 -include flow/views.mk
 
 # FUNCTION

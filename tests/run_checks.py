@@ -8,6 +8,8 @@ STEPS = [
     ("reference model self-test", ["python3", "model/fandango_model.py", "--selftest"]),
     ("bench cases match the model", ["python3", "model/make_cases.py", "--check"]),
     ("lock, design, bench, mutants and coverage", ["make", "coverage"]),
+    ("third revision: lock, design and bench on the patched RTL", ["make", "eco2_bench"]),
+    ("third revision: core reset sweep fails on the frozen RTL", ["make", "eco2_sweep_frozen"]),
     ("four-state simulation", ["make", "four_state"]),
     ("flow through placement", ["make", "place"]),
     ("early sign-off on the placed design", ["make", "early"]),

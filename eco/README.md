@@ -165,3 +165,60 @@ FF over the whole design.
 On the second run `make eco_compare` passed lock, design, bench, placement, frozen and goals (89 added, 91
 resized and 43 moved against 55,907 placed cells, a share of 0.40%), and `make eco_dmd_timing` and
 `make eco_floorcheck` passed. The full sign-off run was not repeated on it.
+
+## Third revision: patched sources and reference netlist
+
+The third revision (`fandango_eco2`) fixes the short core-reset erratum by a functional ECO on the second
+stepping's routed database (*Fandango-PFE specification*, section Register handshake across a core reset).
+`rtl/` and `tb/` stay frozen. The fix is `eco/eco2_rtl.patch` to `rtl/ahb_regs.sv`, and `eco/eco2_bench.patch`
+adds the bench run `core_reset_sweep`. `eco/eco2.mk` builds from them under `ECO2_BUILD` (default
+`build/fandango_eco2/`), and includes the layout's own fragment, `eco/eco2_layout.mk`.
+
+| Target | Output | What it does |
+| --- | --- | --- |
+| `make eco2_src` | `src/`, `design.json`, `design_frozen_rtl.json` | copies `rtl/` and `tb/`, applies both patches with `patch -p1`, writes the design descriptions (`eco/eco2_design.py`) |
+| `make eco2_synth` | `1_synth.v` | the reference netlist, by the base's synthesis rule on the patched copy |
+| `make eco2_cells` | `reports/eco2_cells.txt` | instances by cell against `ECO2_FROZEN_SYNTH` (default `build/fandango/1_synth.v`), the registers that only one netlist has, and the synthesis time |
+| `make eco2_bench` | `build/signoff_eco2_bench/` | sign-off's lock, design and bench on the patched RTL: the base's eleven runs and the sweep |
+| `make eco2_sweep_frozen` | `build/signoff_eco2_sweep_frozen/` | the sweep alone on the frozen RTL with the patched bench, which must fail |
+
+As in the base flow, stamps hash content. The copy is redone when a patch or any file under `rtl/` or `tb/`
+changes, and synthesis only when the patched RTL differs. A hunk must apply without fuzz, and a patch that
+leaves `rtl/` or `tb/` as it is stops the build, since `patch` takes an empty file without complaint.
+
+The generated `design.json` is the repository's with the RTL and bench files taken from `src/` and the run
+`+test=core_reset_sweep` added, which makes twelve, the most that sign-off takes. JSON has no comments, so a
+key `generated` names the generator and its inputs. `design_frozen_rtl.json` keeps the frozen RTL and holds the
+patched bench with the sweep run alone.
+
+Synthesis runs `flow/flow.mk` itself with only `BUILD_DIR` and `RTL_FILELIST` changed, so the script,
+libraries, dont-use list, `BURST_SLOTS` and clock-gate settings are the base's. Scan is inserted later, by the
+layout. ABC maps the whole design again, so the two netlists differ in many cell kinds although the total
+moves little. The cell lists do not show the size of the ECO.
+
+`make check` runs `eco2_bench` and `eco2_sweep_frozen`. The second passes only when sign-off ends in SIGNOFF
+FAIL with lock and design passed, the sweep's run ends in its own BENCH FAIL, and its count line (`SWEEP cases
+N failed M`) has at least one failed case. A sweep that passes on the frozen RTL fails the check.
+
+### Sign-off configuration
+
+`signoff/fandango_eco2.toml` includes, in this order, the third revision's goals
+(`signoff/fandango_eco2.limits.toml`), the second stepping's port budgets and the base's locked limits. Its
+design is the generated description, and macros, modes and SDC files are the second stepping's. `synth` is
+the reference netlist, so `equiv` compares the layout with the patched function. `odb` and `gds` come from the
+layout under `ECO2_BUILD`.
+
+- Crossings: `core_refuse` returns to `hclk` through `u_refuse_sync`, a synchronizer entry of its own beside
+  the acknowledge. The entry of the request and acknowledge now states that `u_request_sync` has no reset.
+- Frozen: the layout is compared with the second stepping's final database for clock tree, outline, ports,
+  pins and pin order. Logic is not kept, since the function changes. The four new registers are excepted,
+  because each joins the clock tree as a sink, and an entry that matches no change fails. A new clock tree
+  cell, such as a leaf buffer for them, would need an entry of its own.
+- Changed cells: the share counts removed cells as well, since a functional ECO removes cells. The bound is
+  4%, as in the second stepping.
+- Rerouted nets: the bound stays at the second stepping's 1,000 until the layout of the third revision has
+  counted the nets that its ECO changes. That count is then bounded the same way, with a quarter more for the
+  neighbours that the router may move, rounded up.
+
+The configuration takes its folders from `-D eco_build=... -D eco2_build=...`, which the make targets set
+from `ECO2_BASE_ODB` and `ECO2_BUILD`, and `-D eco2_design=...` selects another description.
