@@ -19,9 +19,12 @@ released, so a violation between a clock net and another net reroutes the other 
 by ECO_ROUTE_ROUNDS (default 6), and each route by ECO_ROUTE_ITERATIONS passes of the router (default 16):
 with the held wires fixed, the count stood between 13 and 22 from the 7th to the 41st pass in the first trial.
 
-This route does not sign off yet: the router does not hold its new wires to the corner-spacing and
-end-of-line rules against the special wires, and sign-off found such markers between new and held wires
-(run r12).
+The router does not hold its new wires to the corner-spacing and end-of-line rules against the special wires,
+and sign-off found such markers between new and held wires (run r12). So once a round ends without router
+violations, the router's checker runs over the die in a session of its own, where every net is a plain routed
+net, and each marker that the base does not have sends its non-clock nets to another round. On r10's base the
+count of such markers went from 165 to 120, 94 and 125 in three rounds, so this route does not converge and
+does not sign off (run r12, fourth attempt).
 
 With ECO_ROUTE_ALLOW_NONE=1, a database without unrouted nets is written unchanged; otherwise that is an
 error.
@@ -30,8 +33,8 @@ Each round runs in an OpenROAD session of its own: in one session, the router's 
 that it found unconnected (DRT-0218) for nets that the first round had released.
 
 Usage: python3 route_held.py IN.odb OUT.odb TAG
-TAG names the reports (TAG_N_drc.rpt, TAG_N_check.rpt and TAG_N_violations.txt for round N, TAG_antennas.txt,
-TAG_held.txt)
+TAG names the reports (TAG_N_drc.rpt, TAG_N_fresh.rpt and TAG_N_violations.txt for round N, TAG_base_check.rpt,
+TAG_antennas.txt, TAG_held.txt)
 and the logs of the rounds (logs/TAG_N.log). The via-1 keepouts of BASE_KEEPOUTS are in place during the
 route.
 """
@@ -47,26 +50,39 @@ def fail(message):
 
 
 # DRIVER
-# Each round reads the database that the round before it wrote; exit status 3 of a round asks for another.
-if "--round" not in sys.argv:
+# Each round reads the database that the round before it wrote; exit status 3 of a round or of a check asks for
+# another round.
+if "--round" not in sys.argv and "--check" not in sys.argv:
     if len(sys.argv) != 4:
         fail("usage: route_held.py IN.odb OUT.odb TAG")
     source, target, tag = sys.argv[1:4]
     build = os.environ["BUILD_DIR"]
     rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "6"))
+    base = os.path.join(build, "0_base.odb")
     held_report = os.path.join(build, "reports", f"{tag}_held.txt")
     for stale in (held_report, os.path.join(build, f"{tag}_released.txt")):
         if os.path.exists(stale):
             os.remove(stale)
+
+    def session(name, *arguments):
+        log = os.path.join(build, "logs", f"{tag}_{name}.log")
+        command = ["openroad", "-python", "-no_splash", "-exit", "-threads", os.environ["NUM_THREADS"], "-log", log,
+                   sys.argv[0], *arguments]
+        return subprocess.run(command).returncode, log
+
+    # The checker's markers on the base, which passes sign-off, are the reference for every later check.
+    base_markers = os.path.join(build, "reports", f"{tag}_base_check.rpt")
+    code, log = session("base_check", "--check", "0", base, "-", "-", tag, base_markers)
+    if code != 0:
+        fail(f"the checker failed on the base {base} (exit status {code}), see {log}")
     current = source
     for number in range(1, rounds + 1):
         again = os.path.join(build, f"{tag}_round{number}.odb")
-        log = os.path.join(build, "logs", f"{tag}_{number}.log")
-        command = ["openroad", "-python", "-no_splash", "-exit", "-threads", os.environ["NUM_THREADS"], "-log", log,
-                   sys.argv[0], "--round", str(number), current, target, again, tag]
-        code = subprocess.run(command).returncode
+        code, log = session(str(number), "--round", str(number), current, target, again, tag)
         if code == 0:
-            sys.exit(0)
+            code, log = session(f"{number}_check", "--check", str(number), target, "-", again, tag, base_markers)
+            if code == 0:
+                sys.exit(0)
         if code != 3:
             fail(f"round {number} failed (exit status {code}), see {log}")
         current = again
@@ -76,6 +92,7 @@ if "--round" not in sys.argv:
 import odb
 from openroad import Design, Tech
 
+checking = sys.argv[1] == "--check"
 number = int(sys.argv[2])
 target, again, tag = sys.argv[4:7]
 reports = os.path.join(os.environ["BUILD_DIR"], "reports")
@@ -175,6 +192,108 @@ def marker_nets(report):
     return sorted(names)
 
 
+MARKER = re.compile(r"violation type: (.*?)\n\s*srcs:(.*?)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - "
+                    r"\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")
+
+
+def markers(report):
+    """Markers of a checker report as (type, layer, box in um, net names)."""
+    with open(report) as handle:
+        text = handle.read()
+    found = [(kind.strip(), layer, tuple(round(float(value), 3) for value in (x1, y1, x2, y2)),
+              [re.sub(r"^net:", "", token) for token in sources.split()])
+             for kind, sources, x1, y1, x2, y2, layer in MARKER.findall(text)]
+    if text.count("violation type") != len(found):
+        fail(f"{report}: {text.count('violation type')} markers, but {len(found)} read")
+    return found
+
+
+def find_net(name):
+    return block.findNet(name) or block.findNet(name.replace("\\", ""))
+
+
+def route_again(names, boxes, violations):
+    """Destroys the wires of the named non-clock nets for the next round, or of every non-clock net within
+    1 um of the markers when the names repeat the last round's, and ends this session asking for a round."""
+    names = sorted(set(find_net(name).getName() for name in names
+                       if find_net(name) is not None and find_net(name).getSigType() not in ("POWER", "GROUND",
+                                                                                            "CLOCK")))
+    if not names:
+        fail(f"routing violations ({violations}) name no signal net other than clock nets, whose wires stay")
+    # A round that names no net beyond the last one's would only repeat it, so every non-clock net with a
+    # wire within 1 um of a marker is released as well.
+    previous = os.path.join(os.environ["BUILD_DIR"], f"{tag}_released.txt")
+    if os.path.exists(previous):
+        with open(previous) as handle:
+            before = set(handle.read().split())
+        if set(names) <= before:
+            dbu = block.getDbUnitsPerMicron()
+            areas = [((x1 - 1) * dbu, (y1 - 1) * dbu, (x2 + 1) * dbu, (y2 + 1) * dbu) for x1, y1, x2, y2 in boxes]
+            widened = set(names)
+            for net in block.getNets():
+                if not signal_net(net) or net.getSigType() == "CLOCK" or net.getWire() is None:
+                    continue
+                path = odb.dbWirePath()
+                path_shape = odb.dbWirePathShape()
+                walker = odb.dbWirePathItr()
+                walker.begin(net.getWire())
+                near = False
+                while not near and walker.getNextPath(path):
+                    while walker.getNextShape(path_shape):
+                        shape = path_shape.shape
+                        if any(shape.xMin() <= x2 and shape.xMax() >= x1 and shape.yMin() <= y2 and shape.yMax() >= y1
+                               for x1, y1, x2, y2 in areas):
+                            near = True
+                            break
+                if near:
+                    widened.add(net.getName())
+            print(f"[INFO FLW-0169] the markers repeat, so {len(widened) - len(names)} more nets within 1 um are released")
+            names = sorted(widened)
+    with open(previous, "w") as out:
+        out.write("\n".join(names) + "\n")
+    if number == rounds:
+        odb.write_db(block.getDataBase(), os.path.join(os.environ["BUILD_DIR"], f"{tag}_failed.odb"))
+        fail(f"routing violations remain after {number} rounds: {violations}")
+    for name in names:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+    print(f"[INFO FLW-0166] {violations} violations name {len(names)} nets, which are routed again")
+    odb.write_db(block.getDataBase(), again)
+    sys.exit(3)
+
+
+# CHECK IN A SESSION OF ITS OWN
+# The router does not hold its new wires to the corner-spacing and end-of-line rules against the special wires
+# that stand in for held nets, and its checker misses those markers too while the session still has the held
+# nets in its memory (run r12). A session of its own reads every net as a plain routed net and finds them, but it
+# also marks places that the base, which passes sign-off, has. A marker counts only where the base's check has
+# none of the same type, layer and box.
+if checking:
+    report = sys.argv[7]
+    if number > 0:
+        report = os.path.join(reports, f"{tag}_{number}_fresh.rpt")
+    die = block.getDieArea()
+    design.evalTclString(f"drt::check_drc -output_file {report} -box "
+                         f"{{{die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}}}")
+    if not os.path.exists(report):
+        fail(f"the router's checker wrote no report {report}")
+    found = markers(report)
+    if number == 0:
+        print(f"[INFO FLW-0168] the base has {len(found)} checker markers")
+        sys.exit(0)
+    reference = set((kind, layer, box) for kind, layer, box, _ in markers(sys.argv[7]))
+    new = [marker for marker in found if marker[:3] not in reference]
+    with open(os.path.join(reports, f"{tag}_held.txt"), "a") as out:
+        out.write(f"round {number} check in a session of its own: {len(found)} markers, {len(new)} not on the base\n")
+        for kind, layer, box, names in new:
+            out.write(f"  {kind} {layer} {box} {' '.join(names)}\n")
+    if not new:
+        sys.exit(0)
+    route_again([name for marker in new for name in marker[3]], [marker[2] for marker in new],
+                f"{len(new)} markers not on the base")
+
+
 # ROUTE
 # A round starts with a global route, which gives the nets without wires their guides.
 to_route = unwired()
@@ -212,103 +331,11 @@ with open(os.path.join(reports, f"{tag}_held.txt"), "a") as out:
     for net in to_route:
         out.write(f"  routed {net.getName()}\n")
 
-# CHECK WITH EVERY NET RELEASED
-# The router does not hold its new wires to the corner-spacing and end-of-line rules against the special
-# wires that stand in for held nets, so its checker runs again on the released database over the round's
-# nets. In this session it still sees the held nets as the router did, and misses those markers too (run
-# r12); in a session of its own it also marks places that r10's base, which passes sign-off, has.
-box = None
-for net in to_route:
-    wire = net.getWire()
-    if wire is None:
-        continue
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    walker = odb.dbWirePathItr()
-    walker.begin(wire)
-    while walker.getNextPath(path):
-        while walker.getNextShape(path_shape):
-            shape = path_shape.shape
-            edges = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            box = edges if box is None else (min(box[0], edges[0]), min(box[1], edges[1]),
-                                             max(box[2], edges[2]), max(box[3], edges[3]))
-check_report = os.path.join(reports, f"{tag}_{number}_check.rpt")
-markers = 0
-if box is not None:
-    margin = 2 * block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    box = (max(box[0] - margin, die.xMin()), max(box[1] - margin, die.yMin()),
-           min(box[2] + margin, die.xMax()), min(box[3] + margin, die.yMax()))
-    design.evalTclString(f"drt::check_drc -output_file {check_report} -box {{{' '.join(map(str, box))}}}")
-    if not os.path.exists(check_report):
-        fail(f"the router's checker wrote no report {check_report}")
-    with open(check_report) as handle:
-        markers = sum(1 for line in handle if line.startswith("violation type"))
-if violations == 0 and markers:
-    violations = f"0 in the route, {markers} in the check"
-elif markers:
-    violations = f"{violations} in the route, {markers} in the check"
-
-with open(os.path.join(reports, f"{tag}_held.txt"), "a") as out:
-    out.write(f"round {number} check: {markers} markers, violations {violations}\n")
-
 # NEXT ROUND
 if violations != 0:
-    names = set()
-    for report in (os.path.join(reports, f"{tag}_{number}_drc.rpt"), check_report):
-        if os.path.exists(report):
-            names.update(marker_nets(report))
-    names = sorted(name for name in names if block.findNet(name).getSigType() != "CLOCK")
-    if not names:
-        fail(f"routing violations ({violations}) name no signal net other than clock nets, whose wires stay")
-    # A round that names no net beyond the last one's would only repeat it, so every non-clock net with a
-    # wire within 1 um of a marker is released as well.
-    previous = os.path.join(os.environ["BUILD_DIR"], f"{tag}_released.txt")
-    if number > 1 and os.path.exists(previous):
-        with open(previous) as handle:
-            before = set(handle.read().split())
-        if set(names) <= before:
-            areas = []
-            dbu = block.getDbUnitsPerMicron()
-            for report in (os.path.join(reports, f"{tag}_{number}_drc.rpt"), check_report):
-                if os.path.exists(report):
-                    with open(report) as handle:
-                        for found in re.finditer(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),"
-                                                 r"\s*([-\d.]+)\s*\)", handle.read()):
-                            x1, y1, x2, y2 = (float(value) for value in found.groups())
-                            areas.append(((x1 - 1) * dbu, (y1 - 1) * dbu, (x2 + 1) * dbu, (y2 + 1) * dbu))
-            widened = set(names)
-            for net in block.getNets():
-                if not signal_net(net) or net.getSigType() == "CLOCK" or net.getWire() is None:
-                    continue
-                path = odb.dbWirePath()
-                path_shape = odb.dbWirePathShape()
-                walker = odb.dbWirePathItr()
-                walker.begin(net.getWire())
-                near = False
-                while not near and walker.getNextPath(path):
-                    while walker.getNextShape(path_shape):
-                        shape = path_shape.shape
-                        if any(shape.xMin() <= x2 and shape.xMax() >= x1 and shape.yMin() <= y2 and shape.yMax() >= y1
-                               for x1, y1, x2, y2 in areas):
-                            near = True
-                            break
-                if near:
-                    widened.add(net.getName())
-            print(f"[INFO FLW-0169] the markers repeat, so {len(widened) - len(names)} more nets within 1 um are released")
-            names = sorted(widened)
-    with open(previous, "w") as out:
-        out.write("\n".join(names) + "\n")
-    if number == rounds:
-        odb.write_db(block.getDataBase(), os.path.join(os.environ["BUILD_DIR"], f"{tag}_failed.odb"))
-        fail(f"routing violations remain after {number} rounds: {violations}")
-    for name in names:
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-    print(f"[INFO FLW-0166] {violations} violations name {len(names)} nets, which are routed again")
-    odb.write_db(block.getDataBase(), again)
-    sys.exit(3)
+    report = os.path.join(reports, f"{tag}_{number}_drc.rpt")
+    found = markers(report) if os.path.exists(report) else []
+    route_again([name for marker in found for name in marker[3]], [marker[2] for marker in found], violations)
 
 design.evalTclString(f"antennas_checked {tag}")
 left = [net.getName() for net in unwired()]

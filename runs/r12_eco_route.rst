@@ -132,10 +132,62 @@ net's wires differ and the route is held. On r10's two databases it stopped
 with ``[ERROR FLW-0150] 579 clock nets do not keep the base's wires`` (exit
 status 1); on the held route it passed with 0.
 
+Fourth attempt: new markers only
+--------------------------------
+
+The checker in a session of its own was then run over the whole die (72 s
+at four threads) on r10's base and on the held route's database. The base
+gave 302 markers and the held route 454. Taken by type, layer and box, 165
+of the held route's markers are not on the base, on 218 nets, which matches
+sign-off's 178 routing markers. Of the 165, 154 lie between a rerouted net
+and a held one, 8 between two rerouted nets and 9 touch a clock net.
+
+``eco/route_held.py`` now checks each round that the router ends without
+violations in this way, against the base's own markers, and sends the
+non-clock nets of every new marker to another round. Started from the held
+route's database, the rounds went as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router violations
+     - Checker markers
+     - Not on the base
+   * - held route
+     - 852
+     - 0
+     - 454
+     - 165
+   * - 1
+     - 211
+     - 0
+     - 413
+     - 120
+   * - 2
+     - 129
+     - 0
+     - 382
+     - 94
+   * - 3
+     - 100
+     - 0
+     - 413
+     - 125
+
+About one new marker comes back for every net that is routed against held
+wires, so the rounds do not converge, and the run was stopped after the
+third. Releasing the neighbours as well only moves the boundary between
+new and held wires. The held route therefore still misses, and this
+attempt is its best diagnosis: the router leaves its new wires in breach of
+the corner-spacing and end-of-line rules against special wires, and its
+checker in the same session does not see it.
+
 Decision
 --------
 
-Three attempts have been made at routing only the changed nets, and the
+Four attempts have been made at routing only the changed nets, and the
 best of them, the held route, keeps every clock wire and rewires 852 nets,
 but does not sign off. The ECO therefore keeps release 1.1's route of the
 whole design as its default (``ECO_ROUTE=full``), now with the repair on

@@ -66,9 +66,11 @@ non-clock net with a wire within 1 um of a marker is released too. Clock nets ar
 `eco/wire_compare.py` stops the ECO if a clock net's wires differ from the base's. The miss: the router does
 not hold its new wires to the corner-spacing and end-of-line rules against the special wires, and its checker
 (`drt::check_drc`) sees the held nets as it routed them in the same session, so sign-off's `routing` and `drc`
-found 178 and 65 markers between new and held wires on r10's base. In a session of its own, the checker marks
-297 places on r10's own base (which passes sign-off) in the same window, so its markers cannot be taken as they
-come; telling new markers from those of the base is the next step.
+found 178 and 65 markers between new and held wires on r10's base. So after a round without router violations
+the checker runs over the die in a session of its own, and every marker that it does not also find on the base
+(302 on r10's) sends its nets to another round. That finds sign-off's markers (165 new ones on the held route),
+but about as many come back in each round as nets are routed against held wires (120, 94 and 125 in three
+rounds), so the held route ends with an error after its last round.
 
 `make eco` ends with `reports/eco_wires.txt`, the nets whose connections or wires differ from the base's, and
 the clock nets whose wires moved (`eco/wire_compare.py`; with `ECO_ROUTE=held` it stops on a moved clock net).
@@ -88,7 +90,7 @@ SPEF, because it reorders the wires of the database that it reads and drops the 
 | `eco_cells.txt`, `eco_routed_cells.txt` | cells added, resized and moved by the repair on estimates and by the repair on extracted wires, by kind |
 | `eco_repair_before.txt`, `eco_repair_after.txt` | interface slack around the repair, on placement estimates for the changed nets |
 | `eco_routed_before.txt`, `eco_routed_after.txt`, `eco_routed_timing.txt` | interface slack and worst slack around the repair on extracted wires |
-| `eco_held.txt`, `eco_repair_held.txt`, `cuts_held.txt` | each route round: nets routed, nets held, router violations (`eco_N_drc.rpt` lists the markers of round N) |
+| `eco_held.txt`, `eco_repair_held.txt`, `cuts_held.txt` | each route round: nets routed, nets held, router violations (`eco_N_drc.rpt` lists the markers of round N), and the markers of the check in a session of its own that the base does not have (`eco_N_fresh.rpt`, the base's in `eco_base_check.rpt`) |
 | `eco_wires.txt` | nets whose connections or wires differ from the base's, and every clock net whose wires moved |
 | `eco_interfaces.txt` | worst setup (SS) and hold (FF) slack of each interface on extracted wires: base with the first-stepping budgets, base with the second-stepping budgets, ECO |
 | `final_*.txt` | the final reports of the base flow, with the ECO's SDC |
