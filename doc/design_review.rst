@@ -5,8 +5,9 @@ The implementation plan was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. A
 second review of the plan added S1 to S3. S4 was found by a bench experiment on
 the frozen RTL. E1 to E5 come from a review of the third revision's first fix
-for S4, from the specification and the patch only, by an engineer who had no
-part in the fix; they are open, and the fix is not final (run r14). Each row gives the failing case
+for S4, and E6 to E12 from a review of its redesign, each from the
+specification and the patch only, by an engineer who had no part in the
+fix (run r14). Each row gives the failing case
 found against the plan, its severity, the fix now in the specification, and
 the test or run that covers it. A cover that has not run yet says so.
 
@@ -156,45 +157,120 @@ the test or run that covers it. A cover that has not run yet says so.
        window where the write is dropped. The minimum pulse width is a rule
        for the neighbour and no test holds it.
    * - E1
-     - Third revision, first fix: a second short ``rst_n`` pulse that falls
-       just after the first pulse's fabric window closes lets the core take
-       that window's tail for its own. A CTRL write is then answered ERROR
-       and still reaches CTRL (widest failing second pulse about the delay
-       of the ``core_alive`` crossing, 0.08 ns without wire delay).
+     - First fix: a second short ``rst_n`` pulse that falls just after the
+       first pulse's fabric window closes lets the core take that window's
+       tail for its own. A CTRL write is then answered ERROR and still
+       reaches CTRL.
      - serious
-     - Open. The core must not take a window that opened before its own
-       reset; the fix is to be redesigned.
-     - Not covered yet: a directed double pulse with a delay on the
-       ``core_alive`` crossing (``core_reset_sweep`` sends single pulses).
+     - The fix was redesigned so that no decision rests on the fabric's
+       window. The core answers each request itself, with an acknowledge or
+       a refusal (*Fandango-PFE specification*, section Register handshake
+       across a core reset).
+     - Double pulses of the ``core_reset_sweep`` run (96 cases, the frozen
+       RTL fails 32); random double pulses with delays on the crossings in
+       the review's model of the redesign (run r14).
    * - E2
-     - Third revision, first fix: with ``clk`` stopped or not yet running
-       when ``rst_n`` rises, the core never sees the fabric's window and
-       every core-domain register access waits for ever. The frozen RTL
-       does not hang.
+     - First fix: with ``clk`` stopped or not yet running when ``rst_n``
+       rises, the core never sees the fabric's window and every core-domain
+       register access waits for ever.
      - serious
-     - Open. Either the interface states the clock requirement or the
-       logic must not depend on it.
-     - Not covered yet: a run that starts ``clk`` 10 to 20 ns after
-       ``rst_n`` rises, then reads a counter.
+     - The redesign does not depend on seeing the window. An access waits
+       only while ``clk`` is stopped, and the interface says so.
+     - Stopped-``clk`` cases of the ``core_reset_sweep`` run (36 cases; the
+       first fix hung in all 36).
    * - E3
-     - Third revision, first fix: the new crossing of ``core_alive`` into
-       ``clk`` needs a bound in the constraints and a reconvergence reason
-       beside the request crossing; the fix's safety rests on the relative
-       delay of the two crossings.
+     - First fix: the new crossing needs a bound and a reconvergence reason
+       beside the request crossing.
      - minor
-     - Open, with the constraints of the third revision.
-     - ``crossings`` and ``exceptions`` of the third revision's sign-off
-       (not run yet).
+     - The redesign's one new crossing is ``u_refuse_sync``, a plain
+       synchronizer beside the acknowledge's, with its own entry and reason
+       in the third revision's sign-off configuration. Reconvergence is
+       answered under E12.
+     - ``crossings`` of the third revision's sign-off (not run yet on its
+       layout).
    * - E4
-     - Third revision, first fix: the documents give no lower bound on the
-       pulse width, two edge counts are off by one, and the argument's
-       "any clock ratio" holds for its first part only.
+     - First fix: no lower bound on the pulse width, two edge counts off by
+       one, and "any clock ratio" held for one part of the argument only.
      - minor
-     - Open, with the redesign.
+     - The specification and the interface were rewritten for the
+       redesign. The lower bound is the reset flops' minimum pulse width
+       (E11).
      - Document change only.
    * - E5
-     - Third revision, first fix: ``u_alive_return_sync`` has no reset, so
-       the power-on reset must cover its flush with both clocks running.
+     - First fix: a synchronizer without reset needs the power-on reset to
+       flush it with both clocks running.
      - minor
-     - Open, with the redesign.
-     - Four-state simulation of the third revision (not run yet).
+     - The redesign has the same need for the request synchronizer and the
+       acknowledge (E7). The interface asks for four cycles of each clock
+       within the power-on reset.
+     - ``four_state`` of the third revision (not run yet).
+   * - E6
+     - Redesign, first version: a core reset cleared the acknowledge and
+       raised the refusal on one ``clk`` edge, and the two crossed
+       separately. The fabric could see the acknowledge fall first, raise
+       the next request and take the old refusal for its answer while the
+       core served it: a CTRL write answered ERROR that changed CTRL, with
+       running clocks and crossing delays within the constraints.
+     - serious
+     - The acknowledge is no longer cleared by the core reset, and the core
+       refuses only a request that it has not acknowledged, so the two
+       answers never stand together and each falls only after the request is
+       seen low. The reviewer had suggested the same change.
+     - The review's model of the patch: 1,400 random runs with up to 1 ns on
+       each crossing, 20 and 300 ps apertures and ``clk`` at 1.111, 2.0 and
+       3.0 ns, no failure (run r14). The bench cannot show it, since its
+       crossings have no delay.
+   * - E7
+     - Redesign: at power-up the request synchronizer, which has no reset,
+       can hold a 1. If ``clk`` first runs after both resets are released,
+       that phantom request makes a refusal that answers a real request,
+       which the core serves.
+     - serious
+     - The interface asks for both resets asserted for at least four cycles
+       of each clock with both clocks running at power-on, which flushes the
+       synchronizer and the acknowledge.
+     - Power-up runs of the review's model, which start every flop at
+       random (run r14). No bench run starts ``clk`` late at power-on.
+   * - E8
+     - ``hresetn`` alone while ``clk`` is stopped: the core later serves
+       the abandoned request and its answer ends the next access, so a read
+       gets another access's data and a write is answered before it is
+       served or served twice. The frozen RTL fails the same way.
+     - serious
+     - Not fixed. The interface forbids ``hresetn`` alone while ``clk`` is
+       stopped, in all three revisions.
+     - The review's model, ``hresetn`` pulses with ``clk`` stops: 6 of 200
+       runs fail on the patch, none of 200 with ``clk`` running (run r14).
+   * - E9
+     - Redesign: an access that starts after the documented ERROR window can
+       still end ERROR at once on a refusal left from the access before it,
+       while STATUS reads 0.
+     - minor
+     - Allowed by the rule, since nothing reaches the core. The interface
+       now says so.
+     - Document change only.
+   * - E10
+     - Redesign: "about 10 ns after the fall" understated how long a waiting
+       access takes to end ERROR.
+     - minor
+     - The interface gives 24 ns, from the review's model with 1 ns on each
+       crossing.
+     - The review's model, longest fall-to-end time (run r14).
+   * - E11
+     - "Any pulse width" has no lower bound. A runt below the clear's
+       minimum pulse width can leave the core reset synchronizer's last
+       stage metastable, which feeds every core flop's reset.
+     - minor
+     - The rule now holds for pulses above the reset flops' minimum pulse
+       width, as for any asynchronous reset.
+     - Paper only.
+   * - E12
+     - The acknowledge, the refusal and the fabric's view of the core reset
+       reconverge in the bus state logic, which sign-off's ``crossings``
+       does not judge, and the constraints allow 1 ns of skew.
+     - minor
+     - With the acknowledge kept through the reset, no decision depends on
+       the order in which the crossings arrive: while the request is up,
+       only one answer can rise, and the view of the reset is used only
+       before the request is raised.
+     - The review's model with skew and both resolutions (run r14).

@@ -546,24 +546,32 @@ revision.
   four ``hclk`` cycles (10 ns). This is an erratum of both steppings. A
   shorter pulse while an AHB write to CTRL waits on the crossing answers the
   write ERROR and can still let it reach CTRL after the reset.
-* The third revision takes any pulse width and any phase against ``hclk``,
-  down to pulses shorter than a ``clk`` or ``hclk`` cycle. A CTRL write
-  answered ERROR never changes CTRL, a write answered OKAY changes it exactly
-  once, and a core-domain read answers ERROR, or OKAY with the value that the
-  core read for it.
+* The third revision takes any pulse width above the reset flops' minimum
+  pulse width, any number of pulses and any phase against ``hclk``. A CTRL
+  write answered ERROR never changes CTRL, a write answered OKAY changes it
+  exactly once, and a core-domain read answers ERROR, or OKAY with the
+  value that the core read for it.
 
 A write that the core took before ``rst_n`` fell is cleared by the reset with
 the rest of the core domain, whichever answer it gets, and counts as not
 changing CTRL. The ERROR window above holds in all three revisions for
 accesses that start in it. In the third revision an access that already waits
-on the crossing when ``rst_n`` falls ends on the core's answer. It ends ERROR
-when the core refuses the request, about 10 ns after the fall, or OKAY when
-the core serves it after the reset. Such an access waits while ``clk`` is
-stopped, as every core-register access does.
+on the crossing when ``rst_n`` falls ends on the core's answer: ERROR when the
+core refuses the request, up to 24 ns after the fall (run r14), or OKAY when the core
+served it. An access that starts just after the window can also end ERROR at
+once, while STATUS reads 0, if the core's refusal of the access before it is
+still seen. Core-register accesses wait while ``clk`` is stopped.
+
+At power-on the third revision needs ``rst_n`` and ``hresetn`` asserted
+together for at least four cycles of each clock with both clocks running,
+because the core's request synchronizer and acknowledge have no reset.
 
 ``hresetn`` alone resets the AHB slave and its half of the register handshake.
 The core domain keeps its configuration and counters and goes on working. An
 access in progress is abandoned. ``ahb_hreadyout`` is 1 during the reset.
+In all three revisions ``hresetn`` must not be asserted alone while ``clk`` is
+stopped. The core then still holds the abandoned request, and when ``clk``
+runs again it can serve it and answer the next access with that answer.
 
 AHB-Lite registers
 ------------------

@@ -329,62 +329,71 @@ The third revision lets the core decide the answer. The fabric's view of the
 reset is always late, while the core knows whether it served a request
 after its own reset.
 
-* The core refuses a request that is up during its reset or when the reset
-  ends. Such a request may have been served before the reset, and the
-  reset has undone that. ``core_armed`` is cleared by the core reset and set
-  once the core sees ``request`` low. The core serves a request only while
-  ``core_armed`` is set.
-* ``core_refuse`` is set while the core sees a request up and
-  ``core_armed`` is clear, in reset or not. It returns to ``hclk`` through a
-  new ``sync_cell``, ``u_refuse_sync``, beside the acknowledge.
+* The core refuses a request that it sees up during its reset, or up when
+  the reset ends, unless it has already acknowledged it. Such a request
+  may have been served before the reset, and the reset has undone that.
+  ``core_armed`` is cleared by the core reset and set once the core sees
+  ``request`` low. The core serves a request only while ``core_armed`` is
+  set and it is out of reset.
+* ``core_refuse`` is the refusal. It returns to ``hclk`` through a new
+  ``sync_cell``, ``u_refuse_sync``, beside the acknowledge.
+* ``core_ack`` is no longer cleared by the core reset. It rises when the
+  core serves a request and falls when the core sees the request low, so
+  its fall always means the end of the handshake. A reset that cleared it
+  would let the fabric raise the next request before the refusal of the
+  old one arrived, and take that refusal for the new request's answer.
 * Once the fabric has raised a request, it ends the access only on the
   core's answer: OKAY on the acknowledge, ERROR on the refusal. A core reset
   seen while the request is up no longer ends the access. Without a request
   up, a core seen in reset or a refusal still seen from an earlier access
   ends it with ERROR at once. The fabric raises a request only when both
-  the acknowledge and the refusal are seen low.
+  answers are seen low.
 * ``u_request_sync`` is no longer cleared by the core reset. Cleared, it
   would show a request that is up as low for two edges after the reset, and
   the core would take that for the low that arms it.
 
 These are two flops on ``clk``, the two-flop synchronizer on ``hclk`` and a
-few gates. The request synchronizer loses its reset.
+few gates. The request synchronizer and the acknowledge lose their reset.
 
 The argument has four parts.
 
 * The core serves a request at most once after its last reset. It serves
   only on the edge where ``core_ack`` rises, and ``core_ack`` stays up until
-  the request is seen low. A reset clears ``core_armed`` too, so a request
-  still up after it is refused and never served again.
-* For every request that the fabric raises, the core answers exactly one
-  way while the request is up. ``core_armed`` changes only while the core
-  sees the request low, so a request that rises while it is set is served,
-  and one that rises while it is clear is refused until it is dropped. A
-  later reset turns an acknowledge into a refusal, and the reset undoes the
-  served access. Both answers are levels that hold until the fabric drops
-  the request, so the fabric cannot miss them.
-* A refusal or acknowledge left from an earlier request cannot answer a new
-  one, because the fabric raises a request only when both are seen low, and
-  each falls only after the core has seen the request low.
-* The answer follows the access. A write answered OKAY was served once, and
-  served after the last core reset unless the reset came after the
-  acknowledge. A write answered ERROR was refused, so it was not served
-  after the last reset. A read answered OKAY carries the data that the core
-  read when it served it, since ``core_read_data`` is loaded only then.
+  the request is seen low. A reset clears ``core_armed``, so a request
+  still up after it is never served again.
+* While the request is up, the two answers never stand together, and each
+  rises at most once. The acknowledge rises only while ``core_armed`` is
+  set, and the refusal only while the acknowledge is low and either the
+  core is in reset or ``core_armed`` is clear. ``core_armed`` changes only
+  while the core sees the request low. Both answers are levels that hold
+  until the core sees the request low, so the fabric cannot miss them and
+  cannot see them in the wrong order.
+* An answer left from an earlier request cannot answer a new one. Each
+  answer falls only after the core has seen the request low, and rises
+  only while it sees the request up, and the fabric raises a request only
+  when both are seen low.
+* The answer follows the access. A write answered OKAY was served once,
+  after the last core reset unless the reset came after the acknowledge,
+  in which case the reset undid it. A write answered ERROR was refused, so
+  it was not served after the last reset. A read answered OKAY carries the
+  data that the core read when it served it, since ``core_read_data`` is
+  loaded only then.
 
-The argument holds for any pulse width, any number of pulses, any clock
-ratio and either resolution of each synchronizer. It needs ``clk`` to run.
-A request that is up while ``clk`` is stopped waits for it, as it does in
-the first and second steppings. A pulse seen by the core and not by the
-fabric, below the flops' minimum pulse width, still ends in a refusal or an
-acknowledge.
+The argument holds for any pulse width above the reset flops' minimum
+pulse width, any number of pulses, any clock ratio, any delay on the
+crossings and either resolution of each synchronizer, because no decision
+of the fabric depends on the order in which two crossings arrive. It needs
+``clk`` to run. A request that is up while ``clk`` is stopped waits for it,
+as it does in the first and second steppings. The core's flops without
+reset need the power-on reset to last at least four cycles of each clock
+with both clocks running, so that the request synchronizer and the answers
+start at 0 (*Fandango-PFE interface*, section Reset).
 
-An access that waits on the crossing when the core reset comes now ends
-later with ERROR than in the first and second steppings: two or three
-``clk`` edges for the core to see the request in reset and two or three
-``hclk`` edges for the refusal, about 10 ns after the fall. Accesses that
-start while the core is seen in reset still end ERROR at once, and accesses
-outside a reset keep their timing.
+An access that waits on the crossing when the core reset comes ends later
+with ERROR than in the first and second steppings, up to 24 ns after the
+fall with up to 1 ns on each crossing (run r14). An access that starts while the core
+is seen in reset, or while a refusal of the access before it is still seen,
+ends ERROR at once. Accesses outside a reset keep their timing.
 
 Timing budgets
 --------------

@@ -31,7 +31,7 @@
            end else if (!request && !ack_seen) begin
              request <= 1'b1;
            end
-@@ -191,15 +194,30 @@
+@@ -191,23 +194,41 @@
    logic core_request;
    logic core_ack;
    logic core_act;
@@ -48,32 +48,36 @@
    );
  
 -  assign core_act = core_request & !core_ack;
-+  assign core_act = core_request & !core_ack & core_armed;
++  assign core_act = core_request & !core_ack & core_armed & reset_n;
 +
-+  // A request that is up during the core reset, or when it ends, may have been served before the reset.
-+  // The core refuses it and serves only requests that rise after it has seen the request low.
++  // Each answer rises only while the request is seen up and falls only once it is seen low, and the two never
++  // stand together, so the fabric can take whichever it sees for the request it holds. The core reset leaves an
++  // acknowledge standing, because one that it cleared would look like the end of the handshake.
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      core_armed  <= 1'b0;
-+      core_refuse <= core_request;
++      core_refuse <= core_request & !core_ack;
 +    end else begin
 +      core_armed  <= core_armed | !core_request;
-+      core_refuse <= core_request & !core_armed;
++      core_refuse <= core_request & !core_ack & !core_armed;
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    core_ack <= core_request & (core_ack | core_act);
 +  end
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -207,7 +225,7 @@
+-      core_ack      <= 1'b0;
        ctrl_enable   <= 1'b1;
        ctrl_conf_min <= 3'd1;
      end else begin
 -      core_ack <= core_request;
-+      core_ack <= core_request & core_armed;
        if (core_act && request_write && request_index == INDEX_CTRL) begin
          ctrl_enable   <= request_enable;
          ctrl_conf_min <= request_conf_min;
-@@ -232,4 +250,11 @@
+@@ -232,4 +253,11 @@
      .q      (ack_seen)
    );
  

@@ -79,3 +79,127 @@ each confirmed in simulation of the patched RTL:
 The fix is therefore not final, and the third revision's ECO has not
 started. The sweep covers neither finding yet (both need a second pulse or
 a stopped ``clk``, and F1 a delay on the crossing).
+
+The redesigned fix
+------------------
+
+The fix was redesigned so that the core decides each answer
+(*Fandango-PFE specification*, section Register handshake across a core
+reset): the core refuses a request that is up during its reset or when it
+ends, serves only a request that it saw rise after seeing it low, and
+returns its refusal to ``hclk`` beside the acknowledge. The fabric ends a
+raised request only on one of the two. Two flops on ``clk``, a two-flop
+synchronizer on ``hclk`` and a few gates; the request synchronizer loses its
+reset.
+
+The sweep was extended, again from the rule and by an engineer who did not
+write the fix, with the two holes of the first fix: 96 double pulses (a
+first pulse of 1.0 or 4.5 ns, a second of 0.06 to 3.0 ns falling 0.2 to 2.9
+``hclk`` cycles after the first window ends, a CTRL write at each edge
+around it from a master that retries on ERROR and reads CTRL back) and 36
+cases with ``clk`` stopped across a pulse and restarted 10 to 20 ns after
+the rise. Pulse edges now stay 0.1 ns away from the edges of both clocks,
+since a fall in the same time step as a ``clk`` edge had tripped the bench's
+check of the outputs in reset. The bench tells an OKAY served before the
+fall from one served after it by when the answer arrives. The sweep takes
+about 0.5 s inside sign-off and uses 35,203 of the bench's 40,000 watchdog
+cycles.
+
+.. list-table:: Extended sweep, Verilator 5.046, ``+period_ns=1.111``
+   :header-rows: 1
+
+   * - RTL
+     - Single pulses
+     - Double pulses
+     - Stopped ``clk``
+     - Other eleven runs
+   * - Frozen
+     - 41 of 540 failed
+     - 32 of 96 failed
+     - 17 of 36 failed
+     - pass
+   * - First fix
+     - 0 of 540 failed
+     - 0 of 96 failed
+     - 36 of 36 failed (hung)
+     - pass
+   * - Redesign, first version
+     - 0 of 540 failed
+     - 0 of 96 failed
+     - 0 of 36 failed
+     - pass
+
+On the frozen RTL the single-pulse failures are 37 writes answered ERROR
+that reached CTRL and 4 writes answered OKAY and applied again after the
+reset; the double-pulse failures are read-backs that show a refused write's
+value; the stopped-``clk`` failures are accesses answered before any ``clk``
+edge could have seen their request. The first fix passes the double pulses
+here because the simulation has no wire delay on its crossing, which that
+hole needs. ``make check`` runs the sweep on both RTLs through sign-off's
+bench (``make eco2_bench``, 16 of 16 items, and ``make eco2_sweep_frozen``,
+which must fail), and each of its checks was seen to fail on a scratch copy
+of the patched RTL with one part of the fix removed.
+
+What the sweep cannot see:
+
+- a write served twice after the same reset, since CTRL ends the same and
+  has no other effect that the bench can observe while the pattern table is
+  swept;
+- an OKAY write that was never served against one served before the reset,
+  since both leave the reset value;
+- races that need wire delay on a crossing;
+- the rule that a request is raised only when the refusal is seen low: with
+  it removed the sweep still passes at the sign-off clock ratio, and fails
+  only with ``clk`` at 2.0 or 3.0 ns.
+
+The second review and the final fix
+-----------------------------------
+
+A second review of the redesign, again from the specification and the
+patch only, by an engineer with no part in it, worked the cases on paper
+and then in a timed model of ``ahb_regs`` of its own (Icarus Verilog, a
+transport delay of up to 1 ns on every crossing, a sampling aperture in
+which the first stage takes either value, random pulses from 5 ps to
+350 ns, double pulses, ``clk`` stops, ``hresetn`` pulses and random
+power-up states, with a scoreboard on the rule). Its findings are design
+review rows E6 to E12. Two were serious for the rule: the core reset
+cleared the acknowledge and raised the refusal on one edge, so the fabric
+could take an old refusal for a new request's answer (E6), and a phantom
+request at power-up with ``clk`` started late (E7). A third, ``hresetn``
+alone while ``clk`` is stopped (E8), fails the frozen RTL in the same way.
+
+In the final fix the acknowledge survives the core reset and the core
+refuses only a request that it has not acknowledged. We ran the reviewer's
+model on it, 300 runs of 3,000 accesses each unless noted:
+
+.. list-table:: Review model on the final fix
+   :header-rows: 1
+
+   * - Setting
+     - Runs failing
+     - Longest fall to end of an ERROR (ns)
+   * - ``clk`` 1.111 ns, up to 1 ns on each crossing, 20 ps aperture (500 runs)
+     - 0
+     - 23.1
+   * - the same, 300 ps aperture
+     - 0
+     - 23.8
+   * - ``clk`` 2.0 ns
+     - 0
+     - 25.4
+   * - ``clk`` 3.0 ns, no crossing delay
+     - 0
+     - 25.0
+   * - ``hresetn`` pulses as well, ``clk`` running (200 runs)
+     - 0
+     -
+   * - ``hresetn`` pulses and ``clk`` stops (200 runs)
+     - 6
+     -
+
+The six failures are row E8, which the interface now excludes. With the
+final fix the bench's sweep fails 29 of its 540 single-pulse cases, all
+OKAY answers that the bench takes for served after the fall from their
+timing, which held while the reset cleared the acknowledge. The bench's
+classification has to follow the fix, and until it does the third
+revision's bench does not pass.
