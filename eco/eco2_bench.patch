@@ -1,16 +1,17 @@
 --- a/tb/fandango_tb.sv
 +++ b/tb/fandango_tb.sv
-@@ -2262,6 +2262,503 @@
+@@ -2262,6 +2262,529 @@
      end
    endtask
  
 +  // CORE RESET SWEEP
 +  // The expected outcomes are the third revision's, so the sweep fails on the first and second
-+  // steppings. Whether the core served an OKAY access before or after a pulse is told from the
-+  // time of the answer. The reset clears the acknowledge at the first clk edge after rst_n falls,
-+  // and the acknowledge takes two hclk edges to cross, so an OKAY given later than that was served
-+  // after the fall. A write served twice after the same reset, or answered OKAY without being
-+  // served before a reset, leaves CTRL as one service would, and the bench cannot see either.
++  // steppings. An OKAY access is placed before or after each pulse from the time of its answer,
++  // and its read data or the CTRL read back must agree with that place. The bench cannot tell a
++  // write served before a pulse from one answered OKAY at the same time and never served, or a
++  // write served twice after the same reset from one served once, since CTRL ends the same. Nor
++  // can it see a race that needs delay on a crossing, such as an old refusal taken for a new
++  // request's answer.
 +
 +  localparam logic [31:0] CTRL_RESET = 32'h0000_0011;
 +  localparam int SWEEP_FIRST_STEP = -2;
@@ -18,6 +19,7 @@
 +  localparam int SWEEP_RETRIES = 12;
 +  localparam real EDGE_MARGIN_NS = 0.1;
 +  localparam real NEVER = 1.0e9;
++  localparam real TIME_STEP_NS = 0.001;   // clk and hclk edges can share one
 +
 +  real sweep_widths [9] = '{0.4, 0.9, 1.3, 2.0, 2.7, 3.5, 4.2, 5.0, 6.0};   // hclk cycles
 +  real sweep_phases [4] = '{0.15, 0.4, 0.65, 0.9};                          // fall after an hclk edge
@@ -126,12 +128,26 @@
 +    return found;
 +  endfunction
 +
-+  // Pulses of the case that the core served an access after, from the time of its OKAY
-+  function automatic int pulses_before_service(input realtime answer);
-+    int count = 0;
-+    for (int i = 0; i < pulses; i++)
-+      if (answer > clk_after(pulse_fall[i]) + 2.0 * hclk_period_ns) count++;
-+    return count;
++  // Pulses of the case that fell before the core served an OKAY access. The acknowledge now
++  // survives a reset that follows it, so only the time of the answer places the service. With no
++  // delay on the crossings the fabric answers at the third hclk edge after the serving clk edge.
++  // A pulse keeps the core from serving from the first clk edge after its fall to the second after
++  // its rise, so edges that could serve on its two sides lie at least three clk cycles apart, and
++  // the hclk cycle that holds the service never holds both.
++  function automatic int pulses_before_service(input string where, input realtime answer);
++    for (int back = 1; back <= 256 && back <= clk_rise_count; back++) begin
++      realtime rise = clk_rises[(clk_rise_count - back) % 256];
++      int count = 0;
++      bit serving = 1'b1;
++      if (rise > answer - 2.0 * hclk_period_ns + TIME_STEP_NS) continue;
++      if (rise < answer - 3.0 * hclk_period_ns - TIME_STEP_NS) break;
++      for (int i = 0; i < pulses; i++)
++        if (rise > clk_after(clk_after(pulse_rise[i]))) count++;
++        else if (rise > pulse_fall[i]) serving = 1'b0;
++      if (serving) return count;
++    end
++    sweep_failure($sformatf("%s: OKAY with no clk edge out of reset to serve it", where));
++    return -1;
 +  endfunction
 +
 +  // hclk edges in (from, to]
@@ -218,7 +234,7 @@
 +  task automatic checked_read(input string where, input logic [11:0] address, input logic [31:0] start);
 +    logic [31:0] data, expected;
 +    bit error, hung;
-+    int waits;
++    int waits, served;
 +    for (int attempt = 0; attempt < SWEEP_RETRIES; attempt++) begin
 +      ahb_read(address, data, error, waits);
 +      access_done(where, hung);
@@ -226,8 +242,9 @@
 +      if (!error && in_window(address_time))
 +        sweep_failure($sformatf("%s: read of %h answered OKAY in the fabric's reset window", where, address));
 +      if (error) continue;
++      served = pulses_before_service(where, answer_time);
 +      if (address != ADDR_CTRL) expected = '0;
-+      else expected = pulses_before_service(answer_time) > 0 ? CTRL_RESET : start;
++      else expected = served > 0 ? CTRL_RESET : start;
 +      if (data !== expected)
 +        sweep_failure($sformatf("%s: read of %h answered OKAY with %h, expected %h", where, address, data, expected));
 +      return;
@@ -266,11 +283,12 @@
 +  // ERROR, or with at_once after every second one, the first being retried at once, and a
 +  // refused value there fails the read's check.
 +  task automatic retried_write(input string where, input logic [31:0] start, input bit at_once,
-+                               output logic [31:0] written, output realtime answer, output bit okay);
++                               output logic [31:0] written, output int served, output bit okay);
 +    bit error, hung;
 +    bit chained = 1'b0;
 +    int waits;
 +    okay = 1'b0;
++    served = 0;
 +    for (int attempt = 0; attempt < SWEEP_RETRIES; attempt++) begin
 +      written = next_code(start);
 +      if (at_once) owned_write(written, chained, error);
@@ -279,11 +297,11 @@
 +      chained = at_once && error && !chained && !hung;
 +      if (at_once && !chained) release_bus();
 +      if (hung) return;
-+      answer = answer_time;
 +      if (!error && in_window(address_time))
 +        sweep_failure($sformatf("%s: write of %h answered OKAY in the fabric's reset window", where, written));
 +      if (!error) begin
 +        okay = 1'b1;
++        served = pulses_before_service(where, answer_time);
 +        return;
 +      end
 +      if (!chained) checked_read($sformatf("%s, read back after ERROR to %h", where, written), ADDR_CTRL, start);
@@ -291,9 +309,10 @@
 +    sweep_failure($sformatf("%s: CTRL write answered ERROR %0d times", where, SWEEP_RETRIES));
 +  endtask
 +
-+  // CTRL after a case with a write that ended OKAY at answer, or never did
-+  function automatic logic [31:0] ctrl_after_write(input bit okay, input logic [31:0] written, input realtime answer);
-+    return okay && pulses_before_service(answer) == pulses ? written : CTRL_RESET;
++  // CTRL after a case, from the answer to its last write and the pulses that fell before the core
++  // served it
++  function automatic logic [31:0] ctrl_after_write(input bit okay, input logic [31:0] written, input int served);
++    return okay && served == pulses ? written : CTRL_RESET;
 +  endfunction
 +
 +  // Single pulses
@@ -342,9 +361,10 @@
 +    end
 +
 +    // Outcome
-+    served = pulses_before_service(answer);
++    served = error ? 0 : pulses_before_service(where, answer);
 +    if (error) answer_name = "ERROR";
-+    else if (served > 0) answer_name = "OKAY (served after the fall)";
++    else if (served < 0) answer_name = "OKAY (no service found)";
++    else if (served > 0) answer_name = "OKAY (served after the reset)";
 +    else answer_name = "OKAY (served before the fall)";
 +    if (!error && in_window(address))
 +      sweep_failure($sformatf("%s: access answered OKAY in the fabric's reset window", where));
@@ -352,7 +372,7 @@
 +      sweep_failure($sformatf("%s: access answered ERROR after the fabric's reset window", where));
 +    if (write) begin
 +      read_ctrl_settled(where, after, known);
-+      expected = ctrl_after_write(!error, value, answer);
++      expected = ctrl_after_write(!error, value, served);
 +      if (known && after !== expected)
 +        sweep_failure($sformatf("%s: write of %h answered %s, CTRL %h before, %h after, expected %h", where,
 +                                value, answer_name, ctrl, after, expected));
@@ -374,7 +394,8 @@
 +  task automatic double_pulse_case(input real first_ns, input real gap, input real second_ns, input int offset,
 +                                   input bit at_once, inout logic [31:0] ctrl);
 +    logic [31:0] written, after, expected;
-+    realtime window_end, answer;
++    realtime window_end;
++    int served;
 +    bit okay, known;
 +    string where = $sformatf("pulses %.2f and %.2f ns, second %.1f cycles after the first window, write at edge %0d%s",
 +                             first_ns, second_ns, gap, offset, at_once ? string'(", retry at once") : string'(""));
@@ -387,12 +408,12 @@
 +      core_pulse(clear_fall(window_end + gap * hclk_period_ns, second_ns), second_ns);
 +      begin
 +        #(window_end + (offset - 1) * hclk_period_ns + 0.2 - $realtime);
-+        retried_write(where, ctrl, at_once, written, answer, okay);
++        retried_write(where, ctrl, at_once, written, served, okay);
 +      end
 +    join
 +    while (hclk_edges(pulse_rise[1], $realtime) < 3) @(negedge hclk);
 +    read_ctrl_settled(where, after, known);
-+    expected = ctrl_after_write(okay, written, answer);
++    expected = ctrl_after_write(okay, written, served);
 +    if (known && after !== expected)
 +      sweep_failure($sformatf("%s: last write of %h answered %s, CTRL %h before, %h after, expected %h", where,
 +                              written, okay ? string'("OKAY") : string'("ERROR"), ctrl, after, expected));
@@ -405,7 +426,8 @@
 +  task automatic stopped_clk_case(input bit stop_early, input real width, input real restart, input int kind,
 +                                  inout logic [31:0] ctrl);
 +    logic [31:0] written, after, expected;
-+    realtime fall, answer;
++    realtime fall;
++    int served;
 +    bit okay, known;
 +    string access_name [3] = '{"CTRL write waiting at the fall", "CTRL read waiting at the fall",
 +                               "COUNT0 read after the fabric window"};
@@ -445,13 +467,13 @@
 +          wait (pulses == 1 && pulse_rise[0] != NEVER);
 +          #(hclk_rise_time + 4.2 * hclk_period_ns - $realtime);
 +        end
-+        if (kind == 0) retried_write(where, ctrl, 1'b0, written, answer, okay);
++        if (kind == 0) retried_write(where, ctrl, 1'b0, written, served, okay);
 +        else checked_read(where, kind == 2 ? ADDR_COUNT : ADDR_CTRL, ctrl);
 +      end
 +    join
 +    while (hclk_edges(pulse_rise[0], $realtime) < 3) @(negedge hclk);
 +    read_ctrl_settled(where, after, known);
-+    expected = kind == 0 ? ctrl_after_write(okay, written, answer) : CTRL_RESET;
++    expected = kind == 0 ? ctrl_after_write(okay, written, served) : CTRL_RESET;
 +    if (known && after !== expected)
 +      sweep_failure($sformatf("%s: CTRL %h before, %h after, expected %h", where, ctrl, after, expected));
 +    ctrl = after;
@@ -462,6 +484,10 @@
 +    logic [31:0] ctrl;
 +    int cases, failed;
 +    bit known;
++
++    // A faster clk puts serving edges on both sides of a pulse in the cycle that places a service
++    if (3.0 * period_ns <= hclk_period_ns + 2.0 * TIME_STEP_NS)
++      fail($sformatf("clk period %.3f ns too short to place a service against a pulse", period_ns));
 +
 +    sweep_running = 1'b1;
 +    read_ctrl_settled("start", ctrl, known);
@@ -504,7 +530,7 @@
    // FABRIC RESET ALONE
  
    task automatic test_fabric_reset();
-@@ -2830,7 +3327,7 @@
+@@ -2830,7 +3353,7 @@
    // Each test runs in its own process, which keeps the generated simulation code in pieces
    // that compile quickly.
    localparam int TEST_WORKLOAD = 0, TEST_CASE = 1, TEST_CORE_RESET = 2, TEST_FABRIC_RESET = 3;
@@ -513,7 +539,7 @@
  
    bit started = 1'b0;
    int test_number = TEST_UNKNOWN;
-@@ -2840,6 +3337,7 @@
+@@ -2840,6 +3363,7 @@
      if (name == "buffer" || name == "training" || name == "precharge" || name == "early" || name == "reopen")
        return TEST_CASE;
      if (name == "core_reset") return TEST_CORE_RESET;
@@ -521,7 +547,7 @@
      if (name == "fabric_reset") return TEST_FABRIC_RESET;
      if (name == "ahb") return TEST_AHB;
      if (name == "collide") return TEST_COLLIDE;
-@@ -2866,6 +3364,12 @@
+@@ -2866,6 +3390,12 @@
    end
  
    initial begin
@@ -534,7 +560,7 @@
      wait (started && test_number == TEST_FABRIC_RESET);
      test_fabric_reset();
      finish_run();
-@@ -2907,7 +3411,7 @@
+@@ -2907,7 +3437,7 @@
  
    initial begin
      #0.001;

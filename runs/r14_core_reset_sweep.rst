@@ -198,8 +198,48 @@ model on it, 300 runs of 3,000 accesses each unless noted:
      -
 
 The six failures are row E8, which the interface now excludes. With the
-final fix the bench's sweep fails 29 of its 540 single-pulse cases, all
-OKAY answers that the bench takes for served after the fall from their
-timing, which held while the reset cleared the acknowledge. The bench's
-classification has to follow the fix, and until it does the third
-revision's bench does not pass.
+final fix the bench's sweep first failed 29 of its 540 single-pulse cases,
+all OKAY answers that it placed after the fall from their timing, which
+held only while the reset cleared the acknowledge. In the first of them the
+core served a CTRL read at 1124.789 ns, before the fall at 1125.120 ns, and
+the surviving acknowledge was seen at 1129.120 ns. The bench, again changed
+by an engineer who did not write the fix, now places each service from the
+answer back: in its zero-delay simulation the fabric answers at the third
+``hclk`` edge after the serving ``clk`` edge, and no ``clk`` edge between the
+first after a fall and the second after the rise can serve. Each OKAY is
+then checked against the value that its place allows, and an OKAY with no
+edge out of reset to serve it fails.
+
+.. list-table:: Sweep on the final fix
+   :header-rows: 1
+
+   * - RTL
+     - Single pulses
+     - Double pulses
+     - Stopped ``clk``
+     - Other eleven runs
+   * - Frozen
+     - 41 of 540 failed
+     - 32 of 96 failed
+     - 17 of 36 failed
+     - pass
+   * - Final fix
+     - 0 of 540 failed
+     - 0 of 96 failed
+     - 0 of 36 failed
+     - pass
+
+Scratch copies of the final fix with one part removed failed the sweep as
+follows: the request synchronizer reset again, 10 cases; ``core_armed``
+dropped from the serve condition, 67; the reset dropped from it, 28; the
+fabric ending a raised request on the reset again, 45. Two removals pass
+the sweep, and these are its known blind spots: the acknowledge cleared by
+the reset again (row E6), since the zero-delay simulation always shows the
+fabric the reset in the gap between the acknowledge's fall and the
+refusal's rise, and a request raised while a refusal is still seen. Only
+the reviewer's model with crossing delays covers E6. The bench also cannot
+tell a write served before a pulse and undone from one never served, or
+one served twice after a reset from one served once, and it was not run on
+a gate netlist, where cell delays could move an answer by one ``hclk``
+cycle. No second power-on can be started from the ports, so E7 has no
+bench case.

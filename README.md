@@ -178,7 +178,10 @@ the model, runs `signoff run signoff/fandango.toml --only
 lock,design,bench,mutants,coverage`, the four-state simulation, the flow through
 placement, `signoff run --early` on the placed database, the floorplan
 and scan check, and the via-1 script on the placed database, which must stop
-for want of router cuts. It ends with one line `checks: N passed, N failed`. CI
+for want of router cuts. For the third revision it applies the RTL and bench
+patches, runs sign-off's bench on the patched RTL (`make eco2_bench`) and
+checks that the core-reset sweep fails on the frozen RTL (`make
+eco2_sweep_frozen`). It ends with one line `checks: N passed, N failed`. CI
 (`.ci/run`) calls it.
 
 ## Other targets
@@ -195,4 +198,5 @@ for want of router cuts. It ends with one line `checks: N passed, N failed`. CI
 | `make coverage` | bench, mutants and coverage through `signoff` |
 | `make scan_sim clock_report vt_share` | own checks on the first stepping's latest database |
 | `make eco_checks` | the same checks on the second stepping, with its pin order, and the timing of the `dmd_` inputs |
+| `make eco2_src eco2_synth eco2_cells` | third revision: patched sources and design description, reference netlist by the base's synthesis, cell counts against the frozen netlist (see `eco/README.md`) |
 | `make scan_enable_timing` | arrival of `scan_en` at every SE pin of both steppings at SS and FF, with `scan_en` free (a measurement for the tester's window) |
