@@ -224,3 +224,130 @@ layout under `ECO2_BUILD`.
 
 The configuration takes its folders from `-D eco_build=... -D eco2_build=...`, which the make targets set
 from `ECO2_BASE_ODB` and `ECO2_BUILD`, and `-D eco2_design=...` selects another description.
+
+## Third revision: layout
+
+The third revision's layout is a functional ECO on the second stepping's final database
+(`ECO2_BASE_ODB`, default `build/fandango_eco/6_final.odb`). It compares the frozen netlist (`ECO2_FROZEN_SYNTH`,
+default `build/fandango/1_synth.v`) with the reference netlist of the patched RTL (`ECO2_SYNTH`, default
+`build/fandango_eco2/1_synth.v`), copies the cones whose function differs into the database, hangs the new
+flops on existing clock leaves and scan chains, and then repairs, routes and finishes the database as the
+second stepping does. No clock cell, macro or pin moves.
+
+    make eco2_layout NUM_THREADS=4
+
+Every step writes a database under `ECO2_BUILD` (default `build/fandango_eco2/`). As in the second stepping, a
+step is redone only when the content of its inputs changes, and results repeat exactly only at the same
+`NUM_THREADS`. The logic step reads the reference netlist, so a revised RTL patch redoes the layout from the
+first step on which its synthesis has any effect.
+
+| Step | Output | What it does |
+| --- | --- | --- |
+| base | `0_base.odb`, `base_keepouts.txt` | copy of the second stepping's final database, and the via-1 keepouts of both earlier steppings |
+| logic | `1_logic.odb`, `1_logic_scope.txt` | new registers as scan flops, the changed cones copied from the reference netlist, dead gates removed, and the wires of every net whose pins changed removed (`eco/eco2_logic.py`) |
+| scan | `2_scan.odb`, `2_scan_places.txt` | each new flop on a clock leaf and in a scan chain of its own clock, then the logic check against the reference netlist (`eco/eco2_scan.py`) |
+| place | `3_place.odb` | new cells placed beside their neighbours and legalised with every other cell locked (`eco/eco2_place.tcl`) |
+| repair | `3_repair.odb` | repair of the changed cones on placement estimates for the new nets (`eco/eco2_repair.tcl`) |
+| droute | `4_droute.odb` | the second stepping's default route of the whole design from the guides (`eco/droute.tcl`) |
+| repair on extracted wires | `4_repair.odb` | the same repair on extracted wires, and the route again if it changed a cell |
+| cuts, fill | `4_cuts.odb`, `5_route.odb` | via-1 corner spacing and filler cells, as in the second stepping |
+| final | `6_final.odb`, `6_final.def`, `6_final.spef`, `6_final.gds` | extraction, reports at both corners with `eco/func.sdc`, GDS (`eco/eco2_final.tcl`) |
+| cone timing | `reports/eco2_cone_timing.txt` | slack of the changed cones on the second stepping and on the third revision |
+| wires | `reports/eco2_wires.txt` | nets whose connections or wires differ from the second stepping's (`eco/wire_compare.py`) |
+| rules | `reports/eco2_rules.txt` | the layout rules below (`eco/eco2_rules.py`) |
+
+The route, cut and fill steps run the second stepping's scripts with the third revision's folders.
+`eco/final.tcl` is not reused, since its summary reads the second stepping's pin report.
+
+### Logic change
+
+Gate and net names differ between the two netlists, because ABC maps the whole design again, while register
+names match between them and the database. We therefore compare functions, not structure. Every leaf of
+the combinational logic (register output, input port, macro output, constant) gets 8,192 random patterns
+keyed by its name, and every net of both netlists gets the patterns that its cone computes from Liberty's
+cell functions. A cone ends at a register's D pin, a clock gate's enable (named by the registers it clocks),
+a macro input or an output port. An endpoint has changed when its cone reads other leaves or gives other
+patterns. Over at most 13 leaves, cones with equal patterns are also compared on every assignment of their
+leaves.
+
+A nearly constant function of many leaves (a wide decode, for example) gives the same patterns as any other
+such function, so equal patterns prove nothing there. These endpoints are taken as unchanged and listed in
+`eco2_logic.txt`, and sign-off's `equiv` proves them with the rest.
+
+New registers are created as the scan twins of their synthesized flops, as `flow/scan_swap.py` makes them,
+under the reference netlist's names. For each changed endpoint, the cone is rebuilt from the reference
+netlist back to its leaves. Where a net of the frozen netlist has the same function (same leaves and
+patterns, and the full comparison over few leaves), its driver in the database is reused. Otherwise the
+gate is copied as `eco2_<name>`. A clock gate's clones take the new enable with it. A cell that no longer
+drives anything is removed, and so in turn is each cell that fed only it. Input ports are read behind their
+port buffer and any hold buffers, so that every port keeps its single buffer.
+
+The step stops if the reference netlist removes an endpoint, changes a register's clock, adds a clock gate,
+or clocks a new register other than directly from `clk` or `hclk`.
+
+### Clock leaves and scan chains
+
+A new flop goes on an existing leaf buffer of its own clock (`clkleaf_*`) that drives fewer than
+`CTS_LEAF_SINKS` (16) sinks. A leaf of the narrow kind (`CTS_LEAF_BUFFER`) must keep the box of its net's pins
+within `CTS_LEAF_SPAN` (30 um), the rule by which the tree step chose the wide kind, and we keep 2 um of that
+for legalisation. A wide leaf takes a new sink only inside its present box. Among the leaves with room, the
+flop takes the one that lets it stand nearest the mean place of its logic, and that point becomes its place.
+The scan enable comes from the nearest scan flop on the same leaf, so the base's scan-enable tree serves it.
+
+Each flop joins a chain of its own clock where it adds the least detour between two neighbours (or a scan
+port). It takes the successor's scan input, with any hold buffers ahead of it, and the successor then reads
+the new flop. A synchronizer's first stage (`SCAN_SYNC_FIRST`) never ends a chain. The chains are traced again
+from every `scan_in` to its `scan_out` afterwards, and the new order is written to `eco2_scan_chains.txt` in
+the form of the base's `scan_chains.txt`. The pattern generator needs the new lengths. Since the scan flops
+have only QN, a chain's polarity at `scan_out` follows its length.
+
+The logic check then exports the database's netlist and compares it with the reference netlist, register by
+register: the leaves and patterns behind every D pin (with another seed than the logic step's), the clock
+port, the enable cone of its clock gate, and every macro input and output port except `scan_out`. The step
+stops on any difference.
+
+### Placement and repair
+
+The new flops go to the places chosen with their leaves, and each new gate to the mean place of the cells
+that share its nets. Fillers are taken out, every other cell is locked, and the legaliser places the new
+cells. The step stops if any other cell moved, or if a leaf that took a flop breaks its sink limit or span.
+
+The repair has the second stepping's margins and covers the changed cones only: the combinational cells
+ahead of the rewired pins and of the new flops' D and scan inputs, the cells after the new flops up to the
+next registers, the nets that they drive, and every cell on those nets. Everything else, the clock tree,
+flops and clock gates included, is dont_touch, and the step stops if a clock cell, flop or clock gate changed.
+
+### Reports
+
+| Report | Content |
+| --- | --- |
+| `eco2_logic.txt` | changed and added endpoints, endpoints taken as unchanged, cells added, removed and rewired by kind, with names |
+| `eco2_logic_check.txt` | differences between the database and the reference netlist (none when the step passes) |
+| `eco2_scan.txt`, `eco2_scan_chains.txt` | each new flop's leaf, sinks, span, chain and neighbours, chain lengths before and after, and the new chain order |
+| `eco2_place.txt` | each new cell's place and its distance from the place aimed at |
+| `eco2_estimate_timing.txt`, `eco2_routed_timing.txt` | slack of the changed cones and of the design around each repair, with `scan_en` free |
+| `eco2_estimate_cells.txt`, `eco2_routed_cells.txt` | cells added, resized and moved by each repair |
+| `eco2_cone_timing.txt` | slack of the changed cones on both final databases, with `scan_en` at 0 as in the SDC and free |
+| `eco2_wires.txt`, `eco2_rules.txt` | nets rerouted, and the layout rules |
+| `final_*.txt` | the second stepping's final reports, for the third revision |
+
+### Layout rules and own checks
+
+The rules step compares the final database with the second stepping's and stops on a break:
+
+- every macro and every port pin shape is unchanged;
+- no clock buffer, inverter or clock gate is added, removed, resized or moved, and a clock cell gains only new
+  flops as sinks;
+- added, resized, moved and removed standard cells make at most 4% of the second stepping's;
+- setup and hold at SS and FF, and every interface of the second stepping's budgets (`eco/func.sdc`), have no
+  negative slack in the final reports.
+
+| Target | What it does |
+| --- | --- |
+| `make eco2_logic_check-fault` | the logic check on the second stepping's database, which must fail |
+| `make eco2_rules-fault` | the rules on a moved macro, a second pin shape, a resized clock leaf and slacks 1 ns short, each of which must fail |
+
+The shift mode (`eco/shift.sdc`) is timed by sign-off only. Scan shift through every chain is the existing
+check, run on the third revision's database with `python3 tests/scan_shift.py --odb $(ECO2_BUILD)/6_final.odb`.
+
+Run r15 records the layout of the final fix on the second stepping of release 1.2.
