@@ -169,3 +169,33 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,572
      - 56,134
      - r12_eco_route
+   * - r12 fourth
+     - held route with the checker in a session of its own, three rounds from the held route's database (stopped, not converging)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router; 165, 120, 94, 125 checker markers not on the base
+     - n/a
+     - n/a
+     - r12_eco_route
+   * - r15
+     - GDS, release 1.2, full sign-off of the first stepping (PASS); databases byte-equal to r10's
+     - +13.2
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,561
+     - 56,059
+     - r15_release
+   * - r15 ECO
+     - GDS, second stepping with repair on extracted wires and a second whole-design route, full sign-off (OPEN on the rerouted-net goal)
+     - +11.5
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,573
+     - 56,134
+     - r15_release

@@ -15,39 +15,38 @@ database, with the same RTL, netlist function and clock tree.
 
 ![Second stepping, run r10: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
-**Status: release 1.1 is signed off on the machine that built it; release 1.2 is not built yet.** Release 1.1
-(run r10) built both revisions from an empty build folder on one machine and ran `signoff run` in full on each:
-`SIGNOFF PASS fandango` (27 checks passed) and `SIGNOFF PASS fandango_eco` (28 passed), the rest not applicable,
-and every own script passed. A rebuild of release 1.1 on another machine of the same kind gave another layout
-from the route stage on: the first stepping signed off there, and the second stepping failed on one moved
-demand pin's slew and on the recorded changed-cell share (run r11). Since then the second stepping repairs its
-changed cones again on extracted wires after its route. Routing only its changed nets, with every clock net
-kept, was tried three ways (run r12); the best keeps every clock wire and rewires 852 nets but leaves routing
-and DRC markers at sign-off, so the default route is still the whole design's and the goal on rerouted nets
-stands in `signoff/pending`. What sign-off leaves out and what is open are listed below.
+**Status: release 1.2 (run r15) built both revisions from an empty build folder on this machine.** The
+first stepping ends `SIGNOFF PASS fandango` (28 checks passed, the rest not applicable) and the second
+`SIGNOFF OPEN fandango_eco` (28 passed), with `record` compared on both and every own script passing. The one
+open item of the second stepping is the goal of at most 1,000 rerouted nets: its default route routes the
+whole design again, and four attempts at routing only the changed nets (run r12) did not sign off, so the goal
+stands in `signoff/pending`. A rebuild of release 1.1 on another machine of the same kind gave another layout
+from the route stage on (run r11), so release 1.2 is known to repeat on this machine only. The third revision,
+which fixes the short core-reset erratum, has its RTL and bench patches, make and CI steps and a first layout
+run (run r16); it is not released. What sign-off leaves out and what is open are listed below.
 
 ## Targets and results
 
 | Target | Limit | First stepping (`fandango`) | Second stepping (`fandango_eco`) |
 | --- | --- | --- | --- |
-| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +19.4 ps, sign-off, SS |
-| Hold | no negative slack | +9.0 ps, sign-off, FF | +7.1 ps, sign-off, FF |
-| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +21.0 ps (base with the new budget: -91.9 ps) |
+| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +11.5 ps, sign-off, SS |
+| Hold | no negative slack | +9.0 ps, sign-off, FF | +9.0 ps, sign-off, FF |
+| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +19.7 ps (base with the new budget: -91.9 ps) |
 | Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL |
 | Transfers and prefetches per kilocycle | at least 1000 each | 1000; 1000 (`bench`) | same RTL |
-| Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 66 added, 87 resized, 48 moved of 56,125 (`frozen`) |
+| Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 75 added, 90 resized, 48 moved of 56,134 (`frozen`) |
 | Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged |
 | Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) |
 | Starting utilization | 52% | 51.2% (floorplan check: 5,702 um2 of synthesized cells and 15,497 um2 of macros on 41,420 um2); 54.5% placed | unchanged |
 | SLVT share | at most 25% of instances | 2.05% | 2.24% |
-| Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 251.7 ps |
-| Core skew | at most 80 ps | 50.3 ps, SS, extracted | 47.7 ps |
+| Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 250.4 ps |
+| Core skew | at most 80 ps | 50.3 ps, SS, extracted | 46.8 ps |
 | Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) |
-| Changed instances | at most 4% | n/a | 0.36% (`goals`) |
-| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 32,192 (`frozen`); held route on r10's base (r12): 852, not signed off |
+| Changed instances | at most 4% | n/a | 0.38% (`goals`) |
+| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 32,621 (`frozen`), open; held route on r10's base (r12): 852, not signed off |
 | Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 |
 | DRC | no class beyond a stock block's | pass, 90 of 450 windows (r08: 1 marker of V1.S.2) | pass, 90 of 450 windows (r08: the same marker) |
-| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.77% (12.4 mV), VSS 1.65% (11.5 mV); 100.93 mW | pass; VDD 1.78% (12.4 mV), VSS 1.65% (11.5 mV); 100.99 mW |
+| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.77% (12.4 mV), VSS 1.65% (11.5 mV); 100.93 mW | pass; VDD 1.77% (12.4 mV); 100.99 mW |
 | Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL |
 | Scan shift through all 16 chains | every chain | pass | pass |
@@ -57,19 +56,19 @@ the macros: their own Liberty power on the workload (about 50.8 mW) and the limi
 adds for each instance, so the drop counts the macros above the power grid's sizing (*Fandango-PFE
 specification*, section Power grid).
 
-Every figure of both steppings is from run r10 (release 1.1), built from an empty build folder at commit
-5428684; sign-off's figures of both are in `runs/signoff.csv`, and coverage and mutants are from the same
-run's `coverage` and `mutants` checks. Apart from DRC, every figure equals r08's (release 1.0): the via-1 stage
-added in r09 moved no cell, and the final timing, clock and area reports came out byte-equal. Earlier runs are in
-the runs table (`runs/runs.rst`).
+Every figure of both steppings is from run r15 (release 1.2), built from an empty build folder at commit
+bdad325; sign-off's figures of both are in `runs/signoff.csv`, and coverage and mutants are from the same
+run's `coverage` and `mutants` checks. The first stepping's databases are byte-equal to r10's (release 1.1),
+so its figures are r10's. Earlier runs are in the runs table (`runs/runs.rst`).
 
 ## Releases
 
-Release 1.2 has not been built. The default second stepping (whole-design route, repair on extracted wires and
-a second whole-design route) ran once on r10's base: the repair found setup at +18.5 ps and hold at +8.1 ps
-after the first route, changed 12 cells, and both routes ended with no router violation. Sign-off was not run
-on it, and `runs/signoff.csv` still holds r10's figures, which the release run must record anew for the second
-stepping.
+Release 1.2 is commit bdad325 (tag v1.2), and its run is r15 (`runs/r15_release.rst`). `make signoff
+NUM_THREADS=8 SIGNOFF_CORES=8` ran in a checkout with an empty build folder on an AMD EPYC machine (family 25,
+model 1, 15 cores) in 3 h 55 min and ended `signoff: 14 passed, 0 failed`. The first stepping ends `SIGNOFF
+PASS`, the second `SIGNOFF OPEN` on the rerouted-net goal listed in `signoff/pending`, and `record` compared
+both revisions' figures with `runs/signoff.csv`. The second stepping now repairs its changed cones again on
+extracted wires after its route and routes again when that repair changes a cell.
 
 Release 1.1 is commit 5428684 (tag v1.1), and its run is r10 (`runs/r10_release.rst`). `make signoff
 NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` ran in a checkout with an empty build folder; it started
@@ -123,14 +122,14 @@ adds no check of its own for them, except where one is named:
   change the netlist and waits for a later stepping.
 - Second stepping's route: the held route (`ECO_ROUTE=held`) keeps every clock net and rewires 852 nets, but
   sign-off found 178 routing and 65 DRC markers between its new and held wires on r10's base, which the router
-  does not check against the held nets' special wires (run r12). The default route of the whole design changes
-  over 30,000 nets and moves the clock wires, so the goal of at most 1,000 rerouted nets is missed and stands in
-  `signoff/pending`.
-- Release 1.2 (both revisions from an empty build folder with `record` compared) was not run: a run takes over
-  three hours, and the second stepping's route changed until late in this work.
-- Third revision: the sweep of short core resets fails on the frozen RTL (40 of 540 cases) and passes with a
-  first fix, but the fix's review found two serious holes (*Design review*, rows E1 and E2), so the fix is not
-  final and its ECO has not started (run r14).
+  does not check against the held nets' special wires. A fourth attempt reroutes the nets of every new checker
+  marker, and about as many markers come back each round (run r12). The default route of the whole design
+  changes over 30,000 nets and moves the clock wires, so the goal of at most 1,000 rerouted nets is missed and
+  stands in `signoff/pending`.
+- Third revision (run r16): the fix passes the sweep (0 of 672 cases failed; the frozen RTL fails 90) and the
+  second review's timed model with crossing delays. Not done: sign-off of its layout in full, `make views` and
+  `make signoff` for it, and release 2.0. The bench cannot show review row E6 (it needs delay on a crossing),
+  and the `hresetn`-alone hazard with `clk` stopped (row E8) stays in all three revisions as an interface rule.
 
 ## RTL freeze
 

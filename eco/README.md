@@ -350,4 +350,4 @@ The rules step compares the final database with the second stepping's and stops 
 The shift mode (`eco/shift.sdc`) is timed by sign-off only. Scan shift through every chain is the existing
 check, run on the third revision's database with `python3 tests/scan_shift.py --odb $(ECO2_BUILD)/6_final.odb`.
 
-Run r15 records the layout of the final fix on the second stepping of release 1.2.
+Run r16 records the layout of the final fix on the second stepping of release 1.2.
