@@ -186,8 +186,8 @@ the test or run that covers it. A cover that has not run yet says so.
        synchronizer beside the acknowledge's, with its own entry and reason
        in the third revision's sign-off configuration. Reconvergence is
        answered under E12.
-     - ``crossings`` of the third revision's sign-off (not run yet on its
-       layout).
+     - ``crossings`` of the third revision's sign-off on its first layout,
+       8 items passed (run r16).
    * - E4
      - First fix: no lower bound on the pulse width, two edge counts off by
        one, and "any clock ratio" held for one part of the argument only.

@@ -199,3 +199,13 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,573
      - 56,134
      - r15_release
+   * - r16
+     - GDS, third revision on release 1.2's second stepping, full sign-off (FAIL on the rerouted-net goal and an empty record, then recorded)
+     - +10.5
+     - 0
+     - +7.7
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,575
+     - 56,152
+     - r16_eco2_layout

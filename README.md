@@ -11,7 +11,9 @@ built flat in ASAP7 at 900 MHz with 17 SRAM macros.
 The block is delivered in two revisions. The first stepping (`fandango`) is built by the flow from RTL to
 GDS. The second stepping (`fandango_eco`) moves the `fill_` and `dmd_` pin groups on the south edge and takes
 new budgets on the `dmd_` inputs and `rsp_` outputs. It is a scripted ECO on the first stepping's routed
-database, with the same RTL, netlist function and clock tree.
+database, with the same RTL, netlist function and clock tree. A third revision (`fandango_eco2`), not released
+yet, fixes the short core-reset erratum of both steppings by a functional ECO on the second stepping's routed
+database (`eco/README.md`, *Fandango-PFE interface*, section Reset).
 
 ![Second stepping, run r10: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
