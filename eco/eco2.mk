@@ -97,8 +97,9 @@ eco2_bench: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(ECO2_SIGNOFF_VARS) \
 	  --out $(ECO2_SIGNOFF_OUT)/signoff_eco2_bench
 
-# The sweep must fail on the frozen RTL in its own run, with the sweep's own count of failed cases, while lock
-# and design pass. Any other outcome fails this target, a sweep that passes included.
+# The sweep must fail on the frozen RTL in its own run, with the sweep's own count of failed cases, while design
+# passes and lock passes or has no lock beside the checkout to compare (as in CI). Any other outcome fails this
+# target, a sweep that passes included.
 ECO2_FROZEN_OUT = $(ECO2_SIGNOFF_OUT)/signoff_eco2_sweep_frozen
 ECO2_FROZEN_LOG = $(CHECKS_DIR)/eco2_sweep_frozen.log
 
@@ -109,7 +110,7 @@ eco2_sweep_frozen: $(ECO2_FROZEN_DESIGN) | $(CHECKS_DIR)
 	status=$$?; sweep=$(ECO2_FROZEN_OUT)/bench/run.test=$(ECO2_SWEEP).log; \
 	grep -e '^PASS' -e '^FAIL' -e '^ *fail ' -e '^SIGNOFF' $(ECO2_FROZEN_LOG) | cut -c 1-240; \
 	grep -s '^SWEEP' $$sweep; \
-	if [ $$status -ne 1 ] || ! grep -q '^PASS  lock' $(ECO2_FROZEN_LOG) || \
+	if [ $$status -ne 1 ] || ! grep -qE '^(PASS  |N/A   )lock' $(ECO2_FROZEN_LOG) || \
 	  ! grep -q '^PASS  design' $(ECO2_FROZEN_LOG) || \
 	  ! grep -qF 'fail run/test=$(ECO2_SWEEP): BENCH FAIL $(ECO2_SWEEP)' $(ECO2_FROZEN_LOG) || \
 	  ! grep -sqE '^SWEEP cases [0-9]+ failed [1-9]' $$sweep; then \

@@ -199,7 +199,7 @@ layout. ABC maps the whole design again, so the two netlists differ in many cell
 moves little. The cell lists do not show the size of the ECO.
 
 `make check` runs `eco2_bench` and `eco2_sweep_frozen`. The second passes only when sign-off ends in SIGNOFF
-FAIL with lock and design passed, the sweep's run ends in its own BENCH FAIL, and its count line (`SWEEP cases
+FAIL with design passed and lock passed or not applicable (no lock beside the checkout, as in CI), the sweep's run ends in its own BENCH FAIL, and its count line (`SWEEP cases
 N failed M`) has at least one failed case. A sweep that passes on the frozen RTL fails the check.
 
 ### Sign-off configuration
