@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/fandango.toml
 
-.PHONY: all bench mutants coverage cases early check ci signoff four_state clean
+.PHONY: all bench mutants coverage cases early check ci signoff four_state four_state_eco2 clean
 
 all: place
 
@@ -33,6 +33,10 @@ cases:
 
 four_state:
 	python3 tests/four_state.py
+
+# The third revision's RTL, patched by eco/eco2.mk, with the same testbench
+four_state_eco2: $(ECO2_FILELIST)
+	python3 tests/four_state.py --filelist $(ECO2_FILELIST) --models $(ECO2_SRC)/tb/models --build build/four_state_eco2
 
 # EARLY CHECKS ON THE PLACED DESIGN
 

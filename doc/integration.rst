@@ -9,12 +9,14 @@ it in the memory controller.
 Views
 -----
 
-``make views`` writes the hand-off views of both steppings from their final
-databases, the first stepping's under ``build/views/fandango`` and the second
-stepping's under ``build/views/fandango_eco``. Nothing of these is committed.
-Every run empties the folder and writes each view again, and a missing
-database, a failing tool or an empty file stops it. The cell is ``fandango``
-in both steppings, so that one set of views replaces the other at the top.
+``make views`` writes the hand-off views of the three revisions from their
+final databases: the first stepping's under ``build/views/fandango``, the
+second stepping's under ``build/views/fandango_eco`` and the third
+revision's under ``build/views/fandango_eco2``. Nothing of these is
+committed. Every run empties the folder and writes each view again, and a
+missing database, a failing tool or an empty file stops it. The cell is
+``fandango`` in all three, so that one set of views replaces another at the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +98,34 @@ The second stepping differs from the first in two ways only:
 The cell, the pin names and directions, the size, the clocks and every other
 constraint are the same.
 
+The third revision is a logic change inside the block, made on the second
+stepping's routed database (*Fandango-PFE specification*, section Register
+handshake across a core reset, and *Fandango-PFE interface*, section Reset). Its pins, size,
+clocks and constraints are the second stepping's, so its abstract, its
+constraints and its port budgets must equal the second stepping's; only the
+netlist, the parasitics, the layout and the timing values of the models
+differ. What changes for the neighbour is behaviour, not views: a pulse on
+``rst_n`` of any width no longer needs four ``hclk`` cycles, since a CTRL write
+answered ERROR never reaches CTRL. The first and second steppings keep the
+four-cycle rule as their erratum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Views
+     - Differs from the one before in
+   * - first stepping
+     - ``build/views/fandango``
+     - (base)
+   * - second stepping
+     - ``build/views/fandango_eco``
+     - ``fill_`` and ``dmd_`` pins on the south edge; ``dmd_`` and ``rsp_``
+       budgets
+   * - third revision
+     - ``build/views/fandango_eco2``
+     - netlist, parasitics and timing values only; the core reset handshake
+
 ``make views`` ends with a check of each stepping's views
 (``tests/views_check.py``). It requires the pins of the abstract to equal the
 ports of the netlist, the pins of both timing models and the ports of the
@@ -104,11 +134,14 @@ the layout to lie inside it and the constraints to name only existing ports.
 Every clock-to-output arc of the fast model must be at most 80% of the slow
 one's. On run r07 the largest ratio was 64%, and a fast model written with
 both corners loaded came out at 99%. The second stepping's views are then
-compared with the first's, and any difference beyond the two above fails.
-``make views_check-fault`` breaks a linked copy of the views in eight ways and
-requires the check to catch each.
+compared with the first's, and any difference beyond the two above fails; the
+third revision's are compared with the second stepping's, and any moved pin or
+changed budget fails (``--unchanged``). ``make views_check-fault`` breaks a
+linked copy of the views in nine ways and requires the check to catch each,
+the ninth a ``dmd_`` budget that the comparison with ``--unchanged`` must
+refuse.
 
-We made the views from copies of run r07's final database, GDS and SPEF. The
+The first trial of the views used copies of run r07's final database, GDS and SPEF. The
 second stepping's database was not built yet, so the same r07 copies stood in
 for it, read with the second stepping's own constraints (``make views
 BASE_DIR=... ECO_DIR=... NUM_THREADS=4``). Both sets passed the check, and the
@@ -147,8 +180,9 @@ stepping's pin file on r07's floorplan, which gave 554 ``fill_`` and 44
 ``dmd_`` pins moved and passed. Note that the second stepping's functional
 constraints source the first stepping's file, so the timing models inline
 every sourced project file before the driving cells are taken out, and any
-driving cell that still arrives stops the session. The second stepping's own
-database has not been through ``make views`` yet.
+driving cell that still arrives stops the session. Since release 1.2
+(run r15), ``make signoff`` writes and checks the views of each revision that
+it builds from its own final database.
 
 Pins
 ----

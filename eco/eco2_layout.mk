@@ -7,9 +7,12 @@ ECO2_SYNTH        ?= $(ECO2_BUILD)/1_synth.v
 ECO2_FROZEN_SYNTH ?= build/fandango/1_synth.v
 # The route starts with the via-1 keepouts of both earlier steppings.
 ECO2_KEEPOUTS     ?= $(BASE_KEEPOUTS) $(patsubst %/,%,$(dir $(ECO2_BASE_ODB)))/reports/cuts_keepouts.txt
+# The third revision's layout runs at a thread count of its own, pinned, since the detailed router's result
+# depends on it: at four threads it gave run r16, whose figures sign-off's record holds.
+ECO2_THREADS      ?= 4
 ECO2_TCL          := flow/common.tcl eco/common.tcl eco/eco2_common.tcl
 ECO2_SDC          := eco/func.sdc eco/shift.sdc
-ECO2_ROUTE_SETTINGS = NUM_THREADS=$(NUM_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+ECO2_ROUTE_SETTINGS = NUM_THREADS=$(ECO2_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER)
 ECO2_REPAIR_SETTINGS = $(ECO2_ROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" REPAIR_VT=$(REPAIR_VT) "DONT_USE=$(DONT_USE)"
@@ -19,12 +22,12 @@ ECO2_REPORTS      ?= $(ECO2_BUILD)/reports
 ECO2_LOGS         ?= $(ECO2_BUILD)/logs
 ECO2_STAMP        ?= $(PYTHON) flow/stamp.py $@
 ECO2_TIME          = /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(ECO2_LOGS)/$(1).time
-ECO2_ENV           = env BUILD_DIR=$(ECO2_BUILD) BASE_KEEPOUTS=$(ECO2_BUILD)/base_keepouts.txt
-ECO2_OPENROAD_TCL  = $(call ECO2_TIME,$(1)) $(ECO2_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) \
+ECO2_ENV           = env BUILD_DIR=$(ECO2_BUILD) NUM_THREADS=$(ECO2_THREADS) BASE_KEEPOUTS=$(ECO2_BUILD)/base_keepouts.txt
+ECO2_OPENROAD_TCL  = $(call ECO2_TIME,$(1)) $(ECO2_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(ECO2_THREADS) \
   -log $(ECO2_LOGS)/$(1).log
-ECO2_OPENROAD_PY   = $(call ECO2_TIME,$(1)) $(ECO2_ENV) $(OPENROAD) -python -no_splash -exit -threads $(NUM_THREADS) \
+ECO2_OPENROAD_PY   = $(call ECO2_TIME,$(1)) $(ECO2_ENV) $(OPENROAD) -python -no_splash -exit -threads $(ECO2_THREADS) \
   -log $(ECO2_LOGS)/$(1).log
-ECO2_CHECK_PY      = $(ECO2_ENV) $(OPENROAD) -python -no_splash -exit -threads $(NUM_THREADS)
+ECO2_CHECK_PY      = $(ECO2_ENV) $(OPENROAD) -python -no_splash -exit -threads $(ECO2_THREADS)
 
 # A check inside a step passes only on its own PASS line and exit status 0; OpenROAD's log does not hold what
 # a Python script prints, so the output goes to a log of its own. Arguments: log name, command, PASS line.
@@ -48,17 +51,17 @@ $(ECO2_STAMPS)/base.sha: FORCE
 
 $(ECO2_STAMPS)/logic.sha: FORCE $(ECO2_BUILD)/0_base.odb $(ECO2_SYNTH)
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk eco/eco2_logic.py eco/eco2_netlist.py tests/scan_models.py \
-	  $(ECO2_BUILD)/0_base.odb $(ECO2_FROZEN_SYNTH) $(ECO2_SYNTH) $(SYNTH_LIBS) --set NUM_THREADS=$(NUM_THREADS)
+	  $(ECO2_BUILD)/0_base.odb $(ECO2_FROZEN_SYNTH) $(ECO2_SYNTH) $(SYNTH_LIBS) --set NUM_THREADS=$(ECO2_THREADS)
 
 $(ECO2_STAMPS)/scan.sha: FORCE $(ECO2_BUILD)/1_logic.odb
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk eco/eco2_scan.py tests/scan_trace.py eco/eco2_logic.py tests/scan_models.py \
 	  eco/eco2_netlist.py $(ECO2_BUILD)/1_logic.odb $(ECO2_BUILD)/1_logic_scope.txt $(ECO2_SYNTH) $(SYNTH_LIBS) \
-	  --set NUM_THREADS=$(NUM_THREADS) CTS_LEAF_SINKS=$(CTS_LEAF_SINKS) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) \
+	  --set NUM_THREADS=$(ECO2_THREADS) CTS_LEAF_SINKS=$(CTS_LEAF_SINKS) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) \
 	  CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) SCAN_CHAINS=$(SCAN_CHAINS) "SCAN_SYNC_FIRST=$(SCAN_SYNC_FIRST)"
 
 $(ECO2_STAMPS)/place.sha: FORCE $(ECO2_BUILD)/2_scan.odb
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/eco2_place.tcl $(ECO2_BUILD)/2_scan.odb \
-	  $(ECO2_BUILD)/2_scan_places.txt --set NUM_THREADS=$(NUM_THREADS) CTS_LEAF_SINKS=$(CTS_LEAF_SINKS) \
+	  $(ECO2_BUILD)/2_scan_places.txt --set NUM_THREADS=$(ECO2_THREADS) CTS_LEAF_SINKS=$(CTS_LEAF_SINKS) \
 	  CTS_LEAF_SPAN=$(CTS_LEAF_SPAN) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER)
 
 $(ECO2_STAMPS)/repair.sha: FORCE $(ECO2_BUILD)/3_place.odb
@@ -81,17 +84,17 @@ $(ECO2_STAMPS)/cuts.sha: FORCE $(ECO2_BUILD)/4_repair.odb
 
 $(ECO2_STAMPS)/fill.sha: FORCE $(ECO2_BUILD)/4_cuts.odb
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/fill.tcl $(ECO2_BUILD)/4_cuts.odb \
-	  --set NUM_THREADS=$(NUM_THREADS) "FILL_CELLS=$(FILL_CELLS)"
+	  --set NUM_THREADS=$(ECO2_THREADS) "FILL_CELLS=$(FILL_CELLS)"
 
 $(ECO2_STAMPS)/final.sha: FORCE $(ECO2_BUILD)/5_route.odb
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/eco2_final.tcl flow/stream.py flow/picture.py \
 	  $(ECO2_SDC) $(FUNC_SDC) $(ECO2_BUILD)/5_route.odb $(KLAYOUT_TECH) $(CELL_GDS) \
-	  --set NUM_THREADS=$(NUM_THREADS) "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"
+	  --set NUM_THREADS=$(ECO2_THREADS) "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"
 
 $(ECO2_STAMPS)/cone_timing.sha: FORCE $(ECO2_BUILD)/0_base.odb $(ECO2_BUILD)/6_final.gds
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/eco2_cone_timing.tcl $(ECO2_SDC) $(FUNC_SDC) \
 	  $(ECO2_BUILD)/0_base.odb $(ECO2_BASE_SPEF) $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.spef \
-	  $(ECO2_BUILD)/1_logic_scope.txt --set NUM_THREADS=$(NUM_THREADS)
+	  $(ECO2_BUILD)/1_logic_scope.txt --set NUM_THREADS=$(ECO2_THREADS)
 
 $(ECO2_STAMPS)/wires.sha: FORCE $(ECO2_BUILD)/0_base.odb $(ECO2_BUILD)/6_final.gds
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk eco/wire_compare.py $(ECO2_BUILD)/0_base.odb $(ECO2_BUILD)/6_final.odb

@@ -2,6 +2,7 @@
 VIEWS_DIR     ?= build/views
 BASE_DIR      ?= build/fandango
 ECO_DIR       ?= $(or $(ECO_BUILD),build/fandango_eco)
+ECO2_DIR      ?= $(or $(ECO2_BUILD),build/fandango_eco2)
 ECO_FUNC_SDC  ?= eco/func.sdc
 ECO_SHIFT_SDC ?= eco/shift.sdc
 NUM_THREADS   ?= 8
@@ -11,12 +12,19 @@ VIEW_TIME     = /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(VIEW_OUT)/logs/
 VIEW_OPENROAD = $(call VIEW_TIME,$(1)) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
   -log $(VIEW_OUT)/logs/$(1).log
 
-.PHONY: views views_base views_eco views_check views_check-fault
+.PHONY: views views_base views_eco views_eco2 views_compare views_check views_check-fault
 
 # The second stepping may differ from the first only in the south pins of the fill_ and dmd_ groups and in the
-# budgets of the dmd_ inputs and rsp_ outputs.
-views: views_base views_eco
+# budgets of the dmd_ inputs and rsp_ outputs. The third revision changes logic inside the block only, so its
+# pins and budgets must be the second stepping's.
+views: views_base views_eco views_eco2
+	$(MAKE) --no-print-directory views_compare
+
+# The revisions' views against each other, once each has been written
+views_compare:
 	$(VIEWS_PYTHON) tests/views_check.py $(VIEWS_DIR)/$(DESIGN)_eco --design $(DESIGN) --against $(VIEWS_DIR)/$(DESIGN)
+	$(VIEWS_PYTHON) tests/views_check.py $(VIEWS_DIR)/$(DESIGN)_eco2 --design $(DESIGN) \
+	  --against $(VIEWS_DIR)/$(DESIGN)_eco --unchanged
 
 views_base: VIEW_SOURCE := $(BASE_DIR)
 views_base: VIEW_OUT := $(VIEWS_DIR)/$(DESIGN)
@@ -28,9 +36,14 @@ views_eco: VIEW_OUT := $(VIEWS_DIR)/$(DESIGN)_eco
 views_eco: VIEW_FUNC_SDC := $(ECO_FUNC_SDC)
 views_eco: VIEW_SHIFT_SDC := $(ECO_SHIFT_SDC)
 
+views_eco2: VIEW_SOURCE := $(ECO2_DIR)
+views_eco2: VIEW_OUT := $(VIEWS_DIR)/$(DESIGN)_eco2
+views_eco2: VIEW_FUNC_SDC := $(ECO_FUNC_SDC)
+views_eco2: VIEW_SHIFT_SDC := $(ECO_SHIFT_SDC)
+
 # Every view is written again from the revision's final database. The folder is emptied first, so that a failed
 # step never leaves old views beside new ones.
-views_base views_eco:
+views_base views_eco views_eco2:
 	@for file in $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC); do \
 	  if [ ! -s $$file ]; then echo "$@: $$file is missing or empty; build the revision first" >&2; exit 1; fi; \
 	done
@@ -65,7 +78,7 @@ views_check:
 
 # Each fault breaks one view in a linked copy of the views and names the complaint that must come. sed and perl
 # write a new file, so the views that the copy links to stay intact.
-VIEW_FAULTS := lef_pin size lib_pin corner supply netlist_fill sdc_port budget
+VIEW_FAULTS := lef_pin size lib_pin corner supply netlist_fill sdc_port budget unchanged_budget
 view_break_lef_pin := perl -0pi -e 's/^  PIN rst_n\n.*?^  END rst_n\n//ms' $(DESIGN).lef
 view_catch_lef_pin := LEF and netlist ports differ
 view_break_size := sed -i 's/^  SIZE [0-9.]* BY/  SIZE 300.24 BY/' $(DESIGN).lef
@@ -85,6 +98,11 @@ view_break_budget := sed -i '0,/^set_input_delay [0-9.]* \(-clock .* -max .*get_
   $(DESIGN)_func.sdc
 view_catch_budget := budgets outside dmd_ inputs and rsp_ outputs changed
 view_against_budget := --against $(VIEWS_CHECK_DIR)
+# A dmd_ budget may change against the first stepping, but not between the second stepping and the third revision.
+view_break_unchanged_budget := sed -i '0,/^set_input_delay [0-9.]* \(-clock .* -max .*get_ports {dmd_[^}]*}\]\)$$/s//set_input_delay 999.0000 \1/' \
+  $(DESIGN)_func.sdc
+view_catch_unchanged_budget := func SDC: 1 budgets changed
+view_against_unchanged_budget := --against $(VIEWS_CHECK_DIR) --unchanged
 
 define view_fault
 rm -rf $(VIEWS_FAULT_DIR)/$(1) && mkdir -p $(VIEWS_FAULT_DIR) && cp -al $(VIEWS_CHECK_DIR) $(VIEWS_FAULT_DIR)/$(1)

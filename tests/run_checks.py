@@ -11,6 +11,7 @@ STEPS = [
     ("third revision: lock, design and bench on the patched RTL", ["make", "eco2_bench"]),
     ("third revision: core reset sweep fails on the frozen RTL", ["make", "eco2_sweep_frozen"]),
     ("four-state simulation", ["make", "four_state"]),
+    ("third revision: four-state simulation of the patched RTL", ["make", "four_state_eco2"]),
     ("flow through placement", ["make", "place"]),
     ("early sign-off on the placed design", ["make", "early"]),
     ("floorplan and scan targets", ["make", "floorcheck"]),

@@ -11,9 +11,14 @@ SIGNOFF_FLAGS = sys.argv[2:]
 STEPS = [
     ("base", "base flow to the final database and GDS", ["make", "final"], []),
     ("", "four-state simulation", ["make", "four_state"], []),
+    ("eco2_src", "third revision: patched sources and design descriptions", ["make", "eco2_src"], []),
+    ("", "third revision: four-state simulation of the patched RTL", ["make", "four_state_eco2"], ["eco2_src"]),
+    ("", "third revision: core reset sweep fails on the frozen RTL", ["make", "eco2_sweep_frozen"], ["eco2_src"]),
     ("", "sign-off command, fandango", ["signoff", "run", "signoff/fandango.toml", "-j", CORES, *SIGNOFF_FLAGS],
      ["base"]),
     ("eco", "second-stepping ECO on the base's final database", ["make", "eco"], ["base"]),
+    ("eco2", "third revision: reference netlist and layout ECO on the second stepping's final database",
+     ["make", "eco2_layout", "eco2_cells"], ["eco", "eco2_src"]),
     ("", "floorplan and scan targets", ["make", "floorcheck"], ["base"]),
     ("", "scan shift through every chain", ["make", "scan_sim"], ["base"]),
     ("", "clock insertion delay and skew", ["make", "clock_report"], ["base"]),
@@ -23,13 +28,25 @@ STEPS = [
     ("", "ECO: frozen clock tree and changed share", ["make", "eco_compare"], ["eco"]),
     ("", "ECO: floorplan, scan, clock, SLVT and demand-input timing", ["make", "eco_checks"], ["eco"]),
     ("", "scan_en arrivals at the SE pins", ["make", "scan_enable_timing"], ["base", "eco"]),
-    ("views", "hand-off views of both revisions", ["make", "views"], ["base", "eco"]),
-    ("", "hand-off views consistent", ["make", "views_check"], ["views"]),
+    ("views_base", "hand-off views, first stepping", ["make", "views_base"], ["base"]),
+    ("views_eco", "hand-off views, second stepping", ["make", "views_eco"], ["eco"]),
+    ("", "sign-off command, fandango_eco2",
+     ["signoff", "run", "signoff/fandango_eco2.toml", "-j", CORES, *SIGNOFF_FLAGS], ["eco2"]),
+    ("", "third revision: floorplan, scan, clock, SLVT and demand-input timing",
+     ["make", "eco_checks", "ECO_ODB=build/fandango_eco2/6_final.odb",
+      "ECO_SYNTH_STAT=build/fandango_eco2/reports/synth_stat.txt", "CHECKS_DIR=build/checks_eco2"], ["eco2"]),
+    ("", "third revision: logic and rules checks fail on broken inputs",
+     ["make", "eco2_logic_check-fault", "eco2_rules-fault", "CHECKS_DIR=build/checks_eco2_faults"], ["eco2"]),
+    ("views_eco2", "hand-off views, third revision", ["make", "views_eco2"], ["eco2"]),
+    ("", "hand-off views consistent across the three revisions", ["make", "views_compare", "views_check"],
+     ["views_base", "views_eco", "views_eco2"]),
 ]
 
 
-# At most two steps run at once, each with its own log, which is printed when the step ends.
-PARALLEL = 2
+# At most three steps run at once, each with its own log, which is printed when the step ends. Steps start in the
+# order of the list once what they need is built, so the chain of builds (base, second stepping, third revision)
+# comes ahead of the checks that wait on the same build.
+PARALLEL = 3
 LOGS = Path("build/signoff_logs")
 
 

@@ -206,7 +206,7 @@ MOVED_PINS = re.compile(r"^(fill|dmd)_")
 CHANGED_BUDGETS = (("input", re.compile(r"^dmd_")), ("output", re.compile(r"^rsp_")))
 
 
-def compare(views, other, design, failures):
+def compare(views, other, design, failures, unchanged=False):
     lef = read_lef(os.path.join(views, f"{design}.lef"))
     base = read_lef(os.path.join(other, f"{design}.lef"))
     if lef["size"] and base["size"] and lef["size"].groups() != base["size"].groups():
@@ -220,9 +220,10 @@ def compare(views, other, design, failures):
         groups.setdefault(name.split("_")[0] + "_", []).append(name)
     for group, names in sorted(groups.items()):
         print(f"against {other}: {len(names)} {group} pins moved")
-    stray = [name for name in moved if not MOVED_PINS.match(name)]
+    stray = [name for name in moved if unchanged or not MOVED_PINS.match(name)]
     if stray:
-        failures.add(f"{len(stray)} pins outside the fill_ and dmd_ groups moved, first {stray[:5]}")
+        where = "" if unchanged else " outside the fill_ and dmd_ groups"
+        failures.add(f"{len(stray)} pins{where} moved, first {stray[:5]}")
     for mode in MODES:
         budgets = port_budgets(os.path.join(views, f"{design}_{mode}.sdc"))
         old = port_budgets(os.path.join(other, f"{design}_{mode}.sdc"))
@@ -237,9 +238,10 @@ def compare(views, other, design, failures):
         for (kind, group, side, before, after), ports in sorted(summary.items(), key=str):
             print(f"against {other}: {mode} {kind} {side} of {len(ports)} {group} ports {before} -> {after}")
         stray = [key for key in changed
-                 if not any(key[0] == kind and pattern.match(key[1]) for kind, pattern in CHANGED_BUDGETS)]
+                 if unchanged or not any(key[0] == kind and pattern.match(key[1]) for kind, pattern in CHANGED_BUDGETS)]
         if stray:
-            failures.add(f"{mode} SDC: {len(stray)} budgets outside dmd_ inputs and rsp_ outputs changed, "
+            where = "" if unchanged else " outside dmd_ inputs and rsp_ outputs"
+            failures.add(f"{mode} SDC: {len(stray)} budgets{where} changed, "
                          f"first {stray[0]}")
         rest = [other_constraints(os.path.join(path, f"{design}_{mode}.sdc")) for path in (views, other)]
         if rest[0] != rest[1]:
@@ -252,6 +254,9 @@ def main():
     parser.add_argument("views", help="the views of one revision")
     parser.add_argument("--design", default="fandango")
     parser.add_argument("--against", help="the views of the first stepping, for the second stepping's views")
+    parser.add_argument("--unchanged", action="store_true",
+                        help="with --against: no pin may move and no budget change (the third revision against "
+                             "the second stepping, which differ inside the block only)")
     args = parser.parse_args()
     design = args.design
     failures = Failures()
@@ -404,7 +409,7 @@ def main():
             failures.add(f"{mode} SDC sources other files: {sdc['sources']}")
 
     if args.against:
-        compare(args.views, args.against, design, failures)
+        compare(args.views, args.against, design, failures, args.unchanged)
 
     print(f"views: {design}, {len(signals)} signal pins, {len(supplies)} supply pins")
     if failures.lines:
