@@ -203,7 +203,15 @@ the test or run that covers it. A cover that has not run yet says so.
      - The redesign has the same need for the request synchronizer and the
        acknowledge (E7). The interface asks for four cycles of each clock
        within the power-on reset.
-     - ``four_state`` of the third revision (not run yet).
+     - Four-state run of the patched RTL (``make four_state_eco2``, in
+       ``make check`` and ``make signoff``), which starts every unreset flop
+       unknown: no control output unknown after reset, ``ahb_hreadyout``
+       and ``ahb_hresp`` among them through a read of ``COUNT0``, which
+       crosses the register handshake. Its power-on holds
+       both resets for 8 ``clk`` cycles with both clocks running, which is
+       3.5 ``hclk`` cycles, shorter than the interface's four, so it shows
+       that the flush works within that time, not the interface's margin.
+       No run starts a clock late.
    * - E6
      - Redesign, first version: a core reset cleared the acknowledge and
        raised the refusal on one ``clk`` edge, and the two crossed

@@ -176,7 +176,7 @@ needs Debian's `rumur` and a C compiler.
 
 It runs the reference model's self-test, checks that the bench cases match
 the model, runs `signoff run signoff/fandango.toml --only
-lock,design,bench,mutants,coverage`, the four-state simulation, the flow through
+lock,design,bench,mutants,coverage`, the four-state simulation of the frozen and of the patched RTL, the flow through
 placement, `signoff run --early` on the placed database, the floorplan
 and scan check, and the via-1 script on the placed database, which must stop
 for want of router cuts. For the third revision it applies the RTL and bench
@@ -193,11 +193,13 @@ eco2_sweep_frozen`). It ends with one line `checks: N passed, N failed`. CI
 | `make cts route final` | clock tree, routing, final database and GDS of the first stepping |
 | `make eco` | the second stepping from the first's final database, into `build/fandango_eco/` (see `eco/README.md`; `ECO_ROUTE=held` routes only the changed nets, which does not sign off yet) |
 | `make eco_compare` | the second stepping's frozen check and changed-cell share against the first |
-| `make views` | hand-off views of both revisions under `build/views/` (see the integration notes) |
-| `make signoff` | both revisions from RTL, the views, `signoff run` in full on `fandango` and `fandango_eco`, and every own script, ending with one summary line |
+| `make views` | hand-off views of the three revisions under `build/views/`, each checked, and each compared with the one before (see the integration notes) |
+| `make signoff` | the three revisions from RTL, the views, `signoff run` in full on `fandango`, `fandango_eco` and `fandango_eco2`, and every own script, ending with one summary line |
 | `make model` | the Murphi models (outside CI) |
 | `make coverage` | bench, mutants and coverage through `signoff` |
 | `make scan_sim clock_report vt_share` | own checks on the first stepping's latest database |
 | `make eco_checks` | the same checks on the second stepping, with its pin order, and the timing of the `dmd_` inputs |
 | `make eco2_src eco2_synth eco2_cells` | third revision: patched sources and design description, reference netlist by the base's synthesis, cell counts against the frozen netlist (see `eco/README.md`) |
+| `make eco2_layout` | third revision's layout ECO on the second stepping's final database, into `build/fandango_eco2/`, at its own pinned four threads (`ECO2_THREADS`) |
+| `make four_state_eco2` | four-state simulation of the patched RTL |
 | `make scan_enable_timing` | arrival of `scan_en` at every SE pin of both steppings at SS and FF, with `scan_en` free (a measurement for the tester's window) |

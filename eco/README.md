@@ -234,11 +234,13 @@ default `build/fandango/1_synth.v`) with the reference netlist of the patched RT
 flops on existing clock leaves and scan chains, and then repairs, routes and finishes the database as the
 second stepping does. No clock cell, macro or pin moves.
 
-    make eco2_layout NUM_THREADS=4
+    make eco2_layout
 
 Every step writes a database under `ECO2_BUILD` (default `build/fandango_eco2/`). As in the second stepping, a
-step is redone only when the content of its inputs changes, and results repeat exactly only at the same
-`NUM_THREADS`. The logic step reads the reference netlist, so a revised RTL patch redoes the layout from the
+step is redone only when the content of its inputs changes, and results repeat exactly only at the same thread
+count. The layout runs at `ECO2_THREADS` (default 4), pinned apart from `NUM_THREADS`, because the detailed
+router's result follows the thread count and the figures in `runs/signoff.csv` come from a run at four
+threads (r16); `make signoff` passes `NUM_THREADS=8` to the other revisions only. The logic step reads the reference netlist, so a revised RTL patch redoes the layout from the
 first step on which its synthesis has any effect.
 
 | Step | Output | What it does |
@@ -347,7 +349,11 @@ The rules step compares the final database with the second stepping's and stops 
 | `make eco2_logic_check-fault` | the logic check on the second stepping's database, which must fail |
 | `make eco2_rules-fault` | the rules on a moved macro, a second pin shape, a resized clock leaf and slacks 1 ns short, each of which must fail |
 
-The shift mode (`eco/shift.sdc`) is timed by sign-off only. Scan shift through every chain is the existing
-check, run on the third revision's database with `python3 tests/scan_shift.py --odb $(ECO2_BUILD)/6_final.odb`.
+The shift mode (`eco/shift.sdc`) is timed by sign-off only. The second stepping's own checks (floorplan and
+scan targets with its pin order, scan shift through every chain, clock report, SLVT share, `dmd_` input
+timing) run on the third revision's database with `make eco_checks ECO_ODB=build/fandango_eco2/6_final.odb
+ECO_SYNTH_STAT=build/fandango_eco2/reports/synth_stat.txt CHECKS_DIR=build/checks_eco2`. `make signoff` runs
+them, both `-fault` targets above, the four-state simulation of the patched RTL (`make four_state_eco2`), the
+sweep on the frozen RTL, sign-off of `signoff/fandango_eco2.toml` and the third revision's views.
 
 Run r16 records the layout of the final fix on the second stepping of release 1.2.
