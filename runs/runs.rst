@@ -209,3 +209,33 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,575
      - 56,152
      - r16_eco2_layout
+   * - r17
+     - GDS, release 2.0, full sign-off of the first stepping (PASS); figures equal to r15's
+     - +13.2
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,561
+     - 56,059
+     - r17_release
+   * - r17 ECO
+     - GDS, release 2.0, second stepping, full sign-off (OPEN on the rerouted-net goal); figures equal to r15's
+     - +11.5
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,573
+     - 56,134
+     - r17_release
+   * - r17 ECO2
+     - GDS, release 2.0, third revision, full sign-off (OPEN on the rerouted-net goal); figures equal to r16's
+     - +10.5
+     - 0
+     - +7.7
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,575
+     - 56,152
+     - r17_release

@@ -8,62 +8,82 @@ lines that the learned pattern predicts. Prefetched lines return into a
 512-line buffer that answers later demands with their data. The block is
 built flat in ASAP7 at 900 MHz with 17 SRAM macros.
 
-The block is delivered in two revisions. The first stepping (`fandango`) is built by the flow from RTL to
+The block is delivered in three revisions. The first stepping (`fandango`) is built by the flow from RTL to
 GDS. The second stepping (`fandango_eco`) moves the `fill_` and `dmd_` pin groups on the south edge and takes
 new budgets on the `dmd_` inputs and `rsp_` outputs. It is a scripted ECO on the first stepping's routed
-database, with the same RTL, netlist function and clock tree. A third revision (`fandango_eco2`), not released
-yet, fixes the short core-reset erratum of both steppings by a functional ECO on the second stepping's routed
-database (`eco/README.md`, *Fandango-PFE interface*, section Reset).
+database, with the same RTL, netlist function and clock tree. The third revision (`fandango_eco2`) fixes the
+short core-reset erratum of both steppings by a functional ECO on the second stepping's routed database, with
+the same pins, budgets and clock tree (`eco/README.md`, *Fandango-PFE interface*, section Reset).
 
 ![Second stepping, run r10: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
-**Status: release 1.2 (run r15) built both revisions from an empty build folder on this machine.** The
-first stepping ends `SIGNOFF PASS fandango` (28 checks passed, the rest not applicable) and the second
-`SIGNOFF OPEN fandango_eco` (28 passed), with `record` compared on both and every own script passing. The one
-open item of the second stepping is the goal of at most 1,000 rerouted nets: its default route routes the
-whole design again, and four attempts at routing only the changed nets (run r12) did not sign off, so the goal
-stands in `signoff/pending`. A rebuild of release 1.1 on another machine of the same kind gave another layout
-from the route stage on (run r11), so release 1.2 is known to repeat on this machine only. The third revision,
-which fixes the short core-reset erratum, has its RTL and bench patches, make and CI steps and a first layout
-run (run r16); it is not released. What sign-off leaves out and what is open are listed below.
+**Status: release 2.0 (run r17) built the three revisions from an empty build folder on this machine.** The
+first stepping ends `SIGNOFF PASS fandango` (28 checks passed, the rest not applicable). The second and third
+end `SIGNOFF OPEN` (28 passed each), with `record` compared on all three and every own script passing. The one
+open item of both ECO revisions is the goal of at most 1,000 rerouted nets: their route routes the whole
+design again, and four attempts at routing only the changed nets (run r12) did not sign off, so the goal
+stands in `signoff/pending`. A fifth attempt, which routes the changed nets in a session read from a DEF with
+every other net held, is under way (Open items). A rebuild of release 1.1 on another machine of the same
+kind gave another layout from the route stage on (run r11), so the releases are known to repeat on this
+machine only. What sign-off leaves out and what is open are listed below.
+
+### Core-reset erratum
+
+In the first and second steppings, a short `rst_n` pulse (0.4 to 1.3 `hclk` cycles in the sweep of run r14)
+while an AHB write to `CTRL` waits on the register crossing can answer the write ERROR and still change `CTRL`,
+or apply a write answered OKAY twice. Those steppings require the neighbour to hold `rst_n` low for at least
+four `hclk` cycles. The third revision answers every
+request with an acknowledge or a refusal and never refuses one it has acknowledged, so for any pulse width a
+write answered ERROR leaves `CTRL` unchanged (*Fandango-PFE interface*, section Reset; *Fandango-PFE
+specification*, section Register handshake across a core reset). The bench's core reset sweep fails 90 of 672
+cases on the frozen RTL and none on the third revision's (runs r14 and r17).
 
 ## Targets and results
 
-| Target | Limit | First stepping (`fandango`) | Second stepping (`fandango_eco`) |
-| --- | --- | --- | --- |
-| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +11.5 ps, sign-off, SS |
-| Hold | no negative slack | +9.0 ps, sign-off, FF | +9.0 ps, sign-off, FF |
-| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +19.7 ps (base with the new budget: -91.9 ps) |
-| Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL |
-| Transfers and prefetches per kilocycle | at least 1000 each | 1000; 1000 (`bench`) | same RTL |
-| Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 75 added, 90 resized, 48 moved of 56,134 (`frozen`) |
-| Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged |
-| Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) |
-| Starting utilization | 52% | 51.2% (floorplan check: 5,702 um2 of synthesized cells and 15,497 um2 of macros on 41,420 um2); 54.5% placed | unchanged |
-| SLVT share | at most 25% of instances | 2.05% | 2.24% |
-| Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 250.4 ps |
-| Core skew | at most 80 ps | 50.3 ps, SS, extracted | 46.8 ps |
-| Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) |
-| Changed instances | at most 4% | n/a | 0.38% (`goals`) |
-| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 32,621 (`frozen`), open; held route on r10's base (r12): 852, not signed off |
-| Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 |
-| DRC | no class beyond a stock block's | pass, 90 of 450 windows (r08: 1 marker of V1.S.2) | pass, 90 of 450 windows (r08: the same marker) |
-| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.77% (12.4 mV), VSS 1.65% (11.5 mV); 100.93 mW | pass; VDD 1.77% (12.4 mV); 100.99 mW |
-| Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL |
-| Scan shift through all 16 chains | every chain | pass | pass |
+| Target | Limit | First stepping (`fandango`) | Second stepping (`fandango_eco`) | Third revision (`fandango_eco2`) |
+| --- | --- | --- | --- | --- |
+| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +11.5 ps, sign-off, SS | +10.5 ps, sign-off, SS |
+| Hold | no negative slack | +9.0 ps, sign-off, FF | +9.0 ps, sign-off, FF | +7.7 ps, sign-off, FF |
+| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +19.7 ps (base with the new budget: -91.9 ps) | +10.0 ps, SS, extracted (`make eco_checks` on its database) |
+| Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL | 4; 5; 6 (`bench`, patched RTL) |
+| Transfers and prefetches per kilocycle | at least 1000 each | 1000; 1000 (`bench`) | same RTL | 1000; 1000 (`bench`, patched RTL) |
+| Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 75 added, 90 resized, 48 moved of 56,134 (`frozen`) | 46,245 synthesized; 63 added, 1 resized, 45 removed of 56,152 (`frozen`) |
+| Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged | unchanged |
+| Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) | unchanged (`frozen` outline) |
+| Starting utilization | 52% | 51.2% (floorplan check: 5,702 um2 of synthesized cells and 15,497 um2 of macros on 41,420 um2); 54.5% placed | unchanged | 51.2% (floorplan check: 5,706 um2 of synthesized cells) |
+| SLVT share | at most 25% of instances | 2.05% | 2.24% | 2.24% |
+| Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 250.4 ps | 250.9 ps |
+| Core skew | at most 80 ps | 50.3 ps, SS, extracted | 46.8 ps | 47.0 ps |
+| Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) | pass; no clock cell added, resized or moved (`frozen`) |
+| Changed instances | at most 4% | n/a | 0.38% (`goals`) | 0.19% (`goals`) |
+| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 32,621 (`frozen`), open; held route on r10's base (r12): 852, not signed off | 31,515 (`frozen`), open |
+| Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 | 0; 0 |
+| DRC | no class beyond a stock block's | pass, 90 of 450 windows (r08: 1 marker of V1.S.2) | pass, 90 of 450 windows (r08: the same marker) | pass, 90 of 450 windows |
+| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.77% (12.4 mV), VSS 1.65% (11.5 mV); 100.93 mW | pass; VDD 1.77% (12.4 mV); 100.99 mW | pass; VDD 1.77% (12.4 mV); 101.00 mW |
+| Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench | 98.7% and 97.8%; 100% and 100% (patched RTL and bench) |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL | pass, against the patched RTL and its netlist; crossings with the new synchronizer |
+| Scan shift through all 16 chains | every chain | pass | pass | pass (chains 0 and 15 now 555 and 53 flops) |
 
 Of the 100.93 mW, 13.1 mW are standard cells (clock network 4.8, sequential 5.6, combinational 2.8) and 87.8 mW
 the macros: their own Liberty power on the workload (about 50.8 mW) and the limits' 37.0 mW, which sign-off
 adds for each instance, so the drop counts the macros above the power grid's sizing (*Fandango-PFE
 specification*, section Power grid).
 
-Every figure of both steppings is from run r15 (release 1.2), built from an empty build folder at commit
-bdad325; sign-off's figures of both are in `runs/signoff.csv`, and coverage and mutants are from the same
-run's `coverage` and `mutants` checks. The first stepping's databases are byte-equal to r10's (release 1.1),
-so its figures are r10's. Earlier runs are in the runs table (`runs/runs.rst`).
+Every figure of the three revisions is from run r17 (release 2.0), built from an empty build folder at commit
+37b5d8d, and equals the figure of the run that `runs/signoff.csv` records for it (r10 for the first stepping,
+the development run before r15 for the second, r16 for the third); coverage and mutants are from the same
+run's `coverage` and `mutants` checks. The first stepping's figures have not changed since r10 (release 1.1).
+Earlier runs are in the runs table (`runs/runs.rst`).
 
 ## Releases
+
+Release 2.0 is commit 37b5d8d (tag v2.0), and its run is r17 (`runs/r17_release.rst`). `make signoff
+NUM_THREADS=8 SIGNOFF_CORES=8` ran in a checkout with an empty build folder on this machine (AMD EPYC, family
+25, model 1, 15 cores) in 4 h 57 min and ended `signoff: 23 passed, 0 failed`. It builds the three revisions,
+the third at its own pinned four threads (`ECO2_THREADS`), since the figures recorded for it come from a run
+at four threads (r16). The first stepping ends `SIGNOFF PASS`, the second and third `SIGNOFF OPEN` on the
+rerouted-net goal listed in `signoff/pending`, and `record` compared all three revisions' figures with
+`runs/signoff.csv`. The first and second steppings repeat release 1.2's figures.
 
 Release 1.2 is commit bdad325 (tag v1.2), and its run is r15 (`runs/r15_release.rst`). `make signoff
 NUM_THREADS=8 SIGNOFF_CORES=8` ran in a checkout with an empty build folder on an AMD EPYC machine (family 25,
@@ -128,10 +148,15 @@ adds no check of its own for them, except where one is named:
   marker, and about as many markers come back each round (run r12). The default route of the whole design
   changes over 30,000 nets and moves the clock wires, so the goal of at most 1,000 rerouted nets is missed and
   stands in `signoff/pending`.
-- Third revision (run r16): the fix passes the sweep (0 of 672 cases failed; the frozen RTL fails 90) and the
-  second review's timed model with crossing delays. Not done: sign-off of its layout in full, `make views` and
-  `make signoff` for it, and release 2.0. The bench cannot show review row E6 (it needs delay on a crossing),
-  and the `hresetn`-alone hazard with `clk` stopped (row E8) stays in all three revisions as an interface rule.
+- Third revision: the fix passes the sweep (0 of 672 cases failed; the frozen RTL fails 90) and the second
+  review's timed model with crossing delays. The bench cannot show review row E6 (it needs delay on a
+  crossing), and the `hresetn`-alone hazard with `clk` stopped (row E8) stays in all three revisions as an
+  interface rule.
+- Rerouted nets, fifth attempt (in progress): the changed nets are routed in an OpenROAD session read from a
+  DEF in which every other net keeps its wiring marked FIXED. A trial on release 2.0's third revision, before
+  its repair on extracted wires, routed 181 nets (133 whose pins changed, 48 over changed cells), and the
+  router's checker in a session of its own, run in eight strips, found no marker that the second stepping
+  does not have. Sign-off has not judged it yet, and release 2.0 does not use it.
 
 ## RTL freeze
 
