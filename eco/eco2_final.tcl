@@ -64,8 +64,19 @@ foreach {label file} {"logic change" eco2_logic.txt "repair on estimates" eco2_e
                       "repair on extracted wires" eco2_routed_cells.txt} {
   puts $out "$label [report_line $reports/$file {^total .*$}]"
 }
-puts $out "global route [report_line $reports/eco2_overflow.txt {^Total\s.*$}]"
-puts $out "detailed route [report_line $reports/eco2_violations.txt {^violations \d+$}]"
-puts $out "route after the repair [report_line $reports/eco2_repair_violations.txt {^violations \d+.*$}]"
+# ECO2_ROUTE=defheld writes its own reports, and routes nothing after a repair that added no net.
+if {[file exists $reports/eco2_defheld.txt]} {
+  puts $out "global route [report_line $reports/eco2_defheld_overflow.txt {^Total\s.*$}]"
+  puts $out "detailed route [report_line $reports/eco2_defheld.txt {^global route overflow .*$}]"
+  if {[file exists $reports/eco2_repair_defheld.txt]} {
+    puts $out "route after the repair [report_line $reports/eco2_repair_defheld.txt {^global route overflow .*$}]"
+  } else {
+    puts $out "route after the repair: nets without wires [report_line $reports/eco2_repair_unwired.txt {^0$}]"
+  }
+} else {
+  puts $out "global route [report_line $reports/eco2_overflow.txt {^Total\s.*$}]"
+  puts $out "detailed route [report_line $reports/eco2_violations.txt {^violations \d+$}]"
+  puts $out "route after the repair [report_line $reports/eco2_repair_violations.txt {^violations \d+.*$}]"
+}
 puts $out "SLVT [report_line $reports/final_vt.txt {^SLVT.*$}]"
 close $out

@@ -17,6 +17,12 @@ ECO2_ROUTE_SETTINGS = NUM_THREADS=$(ECO2_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTIN
 ECO2_REPAIR_SETTINGS = $(ECO2_ROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) "HOLD_CELLS=$(HOLD_CELLS)" REPAIR_VT=$(REPAIR_VT) "DONT_USE=$(DONT_USE)"
 
+# full: the second stepping's route of the whole design (eco/droute.tcl). defheld: only the nets without wires
+# and the nets over changed cells, in a session read from a DEF in which every other net is held as FIXED wiring
+# (eco/route_def_held.py, run r18).
+ECO2_ROUTE        ?= full
+ECO2_DEFHELD_ENV   = $(ECO2_ROUTE_SETTINGS) TECH_LEF=$(TECH_LEF) "CELL_LEFS=$(CELL_LEFS)" "MACRO_LEFS=$(MACRO_LEFS)"
+
 ECO2_STAMPS       ?= $(ECO2_BUILD)/stamps
 ECO2_REPORTS      ?= $(ECO2_BUILD)/reports
 ECO2_LOGS         ?= $(ECO2_BUILD)/logs
@@ -70,13 +76,14 @@ $(ECO2_STAMPS)/repair.sha: FORCE $(ECO2_BUILD)/3_place.odb
 	  --set $(ECO2_REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
 
 $(ECO2_STAMPS)/droute.sha: FORCE $(ECO2_BUILD)/3_repair.odb
-	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/droute.tcl $(ECO2_BUILD)/3_repair.odb \
-	  $(ECO2_BUILD)/base_keepouts.txt --set $(ECO2_ROUTE_SETTINGS)
+	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/droute.tcl eco/route_def_held.py \
+	  $(ECO2_BUILD)/3_repair.odb $(ECO2_BUILD)/base_keepouts.txt --set $(ECO2_ROUTE_SETTINGS) ECO2_ROUTE=$(ECO2_ROUTE)
 
 $(ECO2_STAMPS)/routed_repair.sha: FORCE $(ECO2_BUILD)/4_droute.odb
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) eco/eco2_repair.tcl eco/droute.tcl flow/views_spef.tcl \
+	  eco/route_def_held.py eco/unwired.tcl \
 	  $(ECO2_SDC) $(FUNC_SDC) $(ECO2_BUILD)/4_droute.odb $(ECO2_BUILD)/base_keepouts.txt \
-	  --set $(ECO2_REPAIR_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  --set $(ECO2_REPAIR_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO2_ROUTE=$(ECO2_ROUTE)
 
 $(ECO2_STAMPS)/cuts.sha: FORCE $(ECO2_BUILD)/4_repair.odb
 	@$(ECO2_STAMP) --files eco/eco2_layout.mk $(ECO2_TCL) flow/cut_keepout.py flow/cut_route.tcl \
@@ -157,8 +164,13 @@ $(ECO2_BUILD)/3_repair.odb: $(ECO2_STAMPS)/repair.sha
 $(ECO2_BUILD)/4_droute.odb: $(ECO2_STAMPS)/droute.sha
 	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
 	rm -f $@
+ifeq ($(ECO2_ROUTE),defheld)
+	$(call eco2_checked,4_droute,env $(ECO2_DEFHELD_ENV) $(ECO2_ENV) $(PYTHON) eco/route_def_held.py \
+	  $(ECO2_BUILD)/3_repair.odb $@.part.odb eco2,ROUTE DEF HELD PASS)
+else
 	ROUTE_IN=$(ECO2_BUILD)/3_repair.odb ROUTE_OUT=$@.part.odb ROUTE_TAG=eco2 \
 	  $(call ECO2_OPENROAD_TCL,4_droute) eco/droute.tcl
+endif
 	mv $@.part.odb $@
 
 # REPAIR ON EXTRACTED WIRES
@@ -170,8 +182,21 @@ $(ECO2_BUILD)/4_repair.odb: $(ECO2_STAMPS)/routed_repair.sha
 	REPAIR_IN=$(ECO2_BUILD)/4_droute.odb REPAIR_SPEF=$(ECO2_BUILD)/4_repair_before.spef \
 	  REPAIR_OUT=$(ECO2_BUILD)/4_repair_placed.odb REPAIR_TAG=routed REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(call ECO2_OPENROAD_TCL,4_2_repair) eco/eco2_repair.tcl
+ifeq ($(ECO2_ROUTE),defheld)
+	ROUTE_IN=$(ECO2_BUILD)/4_repair_placed.odb UNWIRED_OUT=$(ECO2_REPORTS)/eco2_repair_unwired.txt \
+	  $(call ECO2_OPENROAD_TCL,4_3_unwired) eco/unwired.tcl
+	if [ "$$(cat $(ECO2_REPORTS)/eco2_repair_unwired.txt)" = 0 ]; then \
+	  cp $(ECO2_BUILD)/4_repair_placed.odb $@.part.odb; \
+	else \
+	  env $(ECO2_DEFHELD_ENV) $(ECO2_ENV) $(PYTHON) eco/route_def_held.py $(ECO2_BUILD)/4_repair_placed.odb \
+	    $@.part.odb eco2_repair > $(ECO2_LOGS)/4_3_repair_route.log 2>&1 && \
+	  grep -q '^ROUTE DEF HELD PASS' $(ECO2_LOGS)/4_3_repair_route.log || \
+	  { echo "4_3_repair_route: FAIL, see $(ECO2_LOGS)/4_3_repair_route.log"; exit 1; }; \
+	fi
+else
 	ROUTE_IN=$(ECO2_BUILD)/4_repair_placed.odb ROUTE_OUT=$@.part.odb ROUTE_TAG=eco2_repair ROUTE_ALLOW_NONE=1 \
 	  $(call ECO2_OPENROAD_TCL,4_3_repair_route) eco/droute.tcl
+endif
 	mv $@.part.odb $@
 
 # VIA-1 CORNER SPACING

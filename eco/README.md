@@ -258,7 +258,16 @@ first step on which its synthesis has any effect.
 | wires | `reports/eco2_wires.txt` | nets whose connections or wires differ from the second stepping's (`eco/wire_compare.py`) |
 | rules | `reports/eco2_rules.txt` | the layout rules below (`eco/eco2_rules.py`) |
 
-The route, cut and fill steps run the second stepping's scripts with the third revision's folders.
+The route, cut and fill steps run the second stepping's scripts with the third revision's folders. With
+`ECO2_ROUTE=defheld` the route step instead routes only the nets without wires, the nets whose wires no longer
+reach all their pins and the non-clock nets over changed cells, in a session read from a DEF in which every
+other net keeps its wiring marked FIXED, and splices the new wires into the database
+(`eco/route_def_held.py`). It passes only when the router's checker, run in a session of its own on the base
+and on the result, finds no marker that the base does not have, every net reaches its pins and no net breaks
+an antenna rule. The route after the repair on extracted wires runs the same way when that repair leaves
+nets without wires (`eco/unwired.tcl` counts them). Held as special wiring, as in the second stepping's
+`ECO_ROUTE=held`, the router misses corner spacing against the held wires; held as FIXED wiring it does not
+(run r18). The default stays `full` until that route signs off in a release.
 `eco/final.tcl` is not reused, since its summary reads the second stepping's pin report.
 
 ### Logic change
