@@ -239,3 +239,13 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,575
      - 56,152
      - r17_release
+   * - r18
+     - GDS, third revision with the held route from a DEF (ECO2_ROUTE=defheld) on r17's second stepping; sign-off FAIL on one routing marker, the pending row and the record's rerouted-net count
+     - +11.7
+     - 0
+     - +9.0
+     - 0
+     - 0 router; 1 sign-off routing marker
+     - 23,575
+     - 56,152
+     - r18_eco2_def_held_route

@@ -23,7 +23,7 @@ end `SIGNOFF OPEN` (28 passed each), with `record` compared on all three and eve
 open item of both ECO revisions is the goal of at most 1,000 rerouted nets: their route routes the whole
 design again, and four attempts at routing only the changed nets (run r12) did not sign off, so the goal
 stands in `signoff/pending`. A fifth attempt, which routes the changed nets in a session read from a DEF with
-every other net held, is under way (Open items). A rebuild of release 1.1 on another machine of the same
+every other net held, met the goal but missed sign-off by one routing marker (run r18, Open items). A rebuild of release 1.1 on another machine of the same
 kind gave another layout from the route stage on (run r11), so the releases are known to repeat on this
 machine only. What sign-off leaves out and what is open are listed below.
 
@@ -152,11 +152,13 @@ adds no check of its own for them, except where one is named:
   review's timed model with crossing delays. The bench cannot show review row E6 (it needs delay on a
   crossing), and the `hresetn`-alone hazard with `clk` stopped (row E8) stays in all three revisions as an
   interface rule.
-- Rerouted nets, fifth attempt (in progress): the changed nets are routed in an OpenROAD session read from a
-  DEF in which every other net keeps its wiring marked FIXED. A trial on release 2.0's third revision, before
-  its repair on extracted wires, routed 181 nets (133 whose pins changed, 48 over changed cells), and the
-  router's checker in a session of its own, run in eight strips, found no marker that the second stepping
-  does not have. Sign-off has not judged it yet, and release 2.0 does not use it.
+- Rerouted nets, fifth attempt (run r18, `ECO2_ROUTE=defheld`, not the default): the changed nets are routed
+  in an OpenROAD session read from a DEF in which every other net keeps its wiring marked FIXED
+  (`eco/route_def_held.py`). On release 2.0's third revision, sign-off counted 226 nets rerouted, within the
+  goal of 1,000, and 699 of the 702 clock nets kept their wires. It failed `routing` on one M6 spacing marker
+  between a rerouted clock leaf and a held clock net, which the router's own checker did not report. The cause
+  is not diagnosed yet, so release 2.0 and the second stepping keep the whole-design route, and the goal stays
+  in `signoff/pending`.
 
 ## RTL freeze
 
