@@ -57,7 +57,7 @@ Results
      - 0; 0 (base 329 places, result 328)
    * - Nets rerouted (sign-off's ``frozen``; ``eco/wire_compare.py``)
      - 31,515
-     - 226; 181
+     - 226 (the 181 routed and the 45 removed); 181
    * - Clock nets with other wires
      - 567 of 702
      - 3 of 702 (``clkleaf_0``, ``clkleaf_33`` and ``clkleaf_266``, which
