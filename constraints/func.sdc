@@ -50,6 +50,9 @@ set_input_delay {*}$fabric -max 1250 [get_ports -filter "direction == input" ahb
 set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$fabric -max 1250 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
+# The AHB-Lite reset is released just after an hclk rising edge, and the fabric logic samples it like the bus
+set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # SCAN PORTS
 # Scan ports carry no functional data, but the flow leaves scan enable free and repairs hold on the shift
@@ -68,13 +71,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# RESETS
-# Both resets assert asynchronously and are released through a reset synchronizer, so only a bound on the wire
-# from the pin is kept and hold is not checked.
+# CORE RESET
+# The core reset asserts asynchronously and is released through reset synchronizers, so only a bound on the
+# wire from the pin is kept and hold is not checked.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # CLOCK CROSSINGS
 # Every crossing between the core and fabric clocks goes through a two-flop synchronizer, or carries data that a

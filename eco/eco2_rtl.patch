@@ -1,19 +1,29 @@
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
-@@ -113,6 +113,7 @@
+@@ -117,6 +117,7 @@
    logic        request_enable;
    logic [2:0]  request_conf_min;
    logic        ack_seen;
 +  logic        refuse_seen;
    logic [31:0] core_read_data;
  
+   // A reset can drop a request before the core sees it fall, and the core may still answer it up to three clk
+@@ -133,7 +134,7 @@
+     end
+   end
+ 
+-  assign raise = bus_state == BUS_CORE && !core_in_reset && !request && !ack_seen && settle == 3'd0;
++  assign raise = bus_state == BUS_CORE && !core_in_reset && !refuse_seen && !request && !ack_seen && settle == 3'd0;
+ 
    always_ff @(posedge hclk) begin
-@@ -140,15 +141,17 @@
+     if (!hresetn) begin
+@@ -160,15 +161,18 @@
            error_q   <= 1'b1;
            bus_state <= BUS_IDLE;
          end
 +        // Once the request is up, only the core's answer ends the access, because the core may already
-+        // have served it after a reset that the fabric sees only now.
++        // have served it after a reset that the fabric sees only now. A refusal seen before the first request
++        // after a fabric reset can belong to the request that the reset dropped.
          BUS_CORE: begin
 -          if (core_in_reset) begin
 -            request   <= 1'b0;
@@ -24,14 +34,14 @@
              request   <= 1'b0;
              ready_q   <= 1'b1;
              bus_state <= BUS_IDLE;
-+          end else if (request ? refuse_seen : (core_in_reset || refuse_seen)) begin
++          end else if (request ? refuse_seen : (core_in_reset || (refuse_seen && settle == 3'd0))) begin
 +            request   <= 1'b0;
 +            error_q   <= 1'b1;
 +            bus_state <= BUS_ERROR;
-           end else if (!request && !ack_seen) begin
+           end else if (raise) begin
              request <= 1'b1;
            end
-@@ -191,23 +194,41 @@
+@@ -214,23 +218,41 @@
    logic core_request;
    logic core_ack;
    logic core_act;
@@ -77,13 +87,13 @@
        if (core_act && request_write && request_index == INDEX_CTRL) begin
          ctrl_enable   <= request_enable;
          ctrl_conf_min <= request_conf_min;
-@@ -232,4 +253,11 @@
+@@ -255,4 +277,11 @@
      .q      (ack_seen)
    );
  
 +  sync_cell u_refuse_sync (
 +    .clk    (hclk),
-+    .reset_n(fabric_reset_n),
++    .reset_n(hresetn),
 +    .d      (core_refuse),
 +    .q      (refuse_seen)
 +  );

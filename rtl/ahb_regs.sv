@@ -2,7 +2,7 @@
 
 module ahb_regs (
   input  logic              hclk,
-  input  logic              fabric_reset_n,
+  input  logic              hresetn,          // sampled at each hclk edge, as AHB-Lite releases it
   input  logic              rst_n,
   input  logic              test_mode,
 
@@ -107,6 +107,10 @@ module ahb_regs (
   logic        ready_q;
   logic        error_q;
   logic [31:0] read_data_q;
+  logic [2:0]  settle;            // hclk edges left before the first request after a reset
+  logic        access_write;
+  logic [3:0]  access_index;
+  logic        raise;
   logic        request;
   logic        request_write;
   logic [3:0]  request_index;
@@ -115,8 +119,24 @@ module ahb_regs (
   logic        ack_seen;
   logic [31:0] core_read_data;
 
+  // A reset can drop a request before the core sees it fall, and the core may still answer it up to three clk
+  // edges later. The next request therefore waits until the eighth hclk edge after the last edge of the reset,
+  // so that the acknowledge synchronizer has shown any such answer first as long as clk runs at half of hclk's
+  // frequency or faster. An access started meanwhile is held in wait states.
+  localparam logic [2:0] SETTLE_EDGES = 3'd7;
+
   always_ff @(posedge hclk) begin
-    if (!fabric_reset_n) begin
+    if (!hresetn) begin
+      settle <= SETTLE_EDGES;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
+  assign raise = bus_state == BUS_CORE && !core_in_reset && !request && !ack_seen && settle == 3'd0;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       bus_state <= BUS_IDLE;
       ready_q   <= 1'b1;
       error_q   <= 1'b0;
@@ -149,7 +169,7 @@ module ahb_regs (
             request   <= 1'b0;
             ready_q   <= 1'b1;
             bus_state <= BUS_IDLE;
-          end else if (!request && !ack_seen) begin
+          end else if (raise) begin
             request <= 1'b1;
           end
         end
@@ -160,13 +180,16 @@ module ahb_regs (
     end
   end
 
-  // Address and write data stay stable while the request is up, which makes them safe to sample in the core domain
+  // The request's address and write data change only as it rises and stay stable while it is up, which makes
+  // them safe to sample in the core domain
   always_ff @(posedge hclk) begin
     if (bus_state == BUS_IDLE && start) begin
-      request_write <= ahb_hwrite;
-      request_index <= core_index;
+      access_write <= ahb_hwrite;
+      access_index <= core_index;
     end
-    if (bus_state == BUS_CORE && !request) begin
+    if (raise) begin
+      request_write    <= access_write;
+      request_index    <= access_index;
       request_enable   <= ahb_hwdata[0];
       request_conf_min <= ahb_hwdata[6:4];
     end
@@ -182,8 +205,8 @@ module ahb_regs (
     end
   end
 
-  assign ahb_hreadyout = ready_q | !fabric_reset_n;
-  assign ahb_hresp     = error_q & fabric_reset_n;
+  assign ahb_hreadyout = ready_q;
+  assign ahb_hresp     = error_q;
   assign ahb_hrdata    = read_data_q;
 
   // CORE SIDE OF THE HANDSHAKE
@@ -227,7 +250,7 @@ module ahb_regs (
 
   sync_cell u_acknowledge_sync (
     .clk    (hclk),
-    .reset_n(fabric_reset_n),
+    .reset_n(hresetn),
     .d      (core_ack),
     .q      (ack_seen)
   );

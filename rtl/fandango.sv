@@ -71,20 +71,12 @@ module fandango #(
   // RESETS
 
   logic core_reset_n;
-  logic fabric_reset_n;
 
   reset_sync u_core_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .reset_n    (core_reset_n)
-  );
-
-  reset_sync u_fabric_reset (
-    .clk        (hclk),
-    .reset_in_n (hresetn),
-    .test_mode  (test_mode),
-    .reset_n    (fabric_reset_n)
   );
 
   assign scan_out = '0;
@@ -406,7 +398,7 @@ module fandango #(
 
   ahb_regs u_ahb_regs (
     .hclk           (hclk),
-    .fabric_reset_n (fabric_reset_n),
+    .hresetn        (hresetn),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .ahb_hsel       (ahb_hsel),

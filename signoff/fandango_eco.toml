@@ -86,13 +86,6 @@ modes = ["func"]
 reason = "the core reset pin asserts at once and is released through reset synchronizers on clk, and on hclk where the fabric side sees the core in reset"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_fabric_reset.stage1", "u_fabric_reset.stage2"]
-modes = ["func"]
-reason = "the fabric reset pin asserts at once and is released through a reset synchronizer on hclk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.request", "u_ahb_regs.core_ack"]
 reason = "request and acknowledge of the four-phase register handshake, each through a sync_cell into the other clock"
