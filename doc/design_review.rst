@@ -240,13 +240,17 @@ the test or run that covers it. A cover that has not run yet says so.
      - Power-up runs of the review's model, which start every flop at
        random (run r14). No bench run starts ``clk`` late at power-on.
    * - E8
-     - ``hresetn`` alone while ``clk`` is stopped: the core later serves
-       the abandoned request and its answer ends the next access, so a read
-       gets another access's data and a write is answered before it is
-       served or served twice. The frozen RTL fails the same way.
+     - ``hresetn`` alone while ``clk`` is stopped, or runs so slowly that
+       three of its periods outlast the fabric's wait after the reset: the
+       core later serves the abandoned request and its answer ends the next
+       access, so a read gets another access's data and a write is answered
+       before it is served or served twice. The frozen RTL fails the same
+       way.
      - serious
-     - Not fixed. The interface forbids ``hresetn`` alone while ``clk`` is
-       stopped, in all three revisions.
+     - Not fixed in the logic. The interface states the bound in all three
+       revisions: no ``hresetn`` alone while ``clk`` is stopped or at 200 MHz
+       or slower with ``hclk`` at 400 MHz, since the first request after a
+       fabric reset waits eight ``hclk`` edges.
      - The review's model, ``hresetn`` pulses with ``clk`` stops: 6 of 200
        runs fail on the patch, none of 200 with ``clk`` running (run r14).
    * - E9

@@ -205,7 +205,10 @@ the block synchronizes every crossing inside. The port budgets assume the
 clock reaches the block's registers at their mean arrival; the Liberty views
 give the arrival at the ports. ``rst_n`` is the channel reset and must be
 shared with the scheduler and the read-data path, which discard outstanding
-prefetch reads when it is asserted. ``hresetn`` may be asserted alone.
+prefetch reads when it is asserted. ``hresetn`` may be asserted alone while
+``clk`` runs at more than half of ``hclk``'s frequency, and it must be
+released just after a rising edge of ``hclk``, as AHB-Lite asks (it has the
+AHB inputs' 1.25 ns budget).
 
 Neighbour rules
 ---------------

@@ -22,18 +22,19 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 900 MHz. Every interface except AHB-Lite is sampled on its
-       rising edge.
+     - Core clock, 900 MHz or slower (see Reset for ``hresetn`` alone). Every
+       interface except AHB-Lite is sampled on its rising edge.
    * - ``rst_n``
      - in
      - Core (channel) reset, active low, asynchronous at the pin. Shared with
        the scheduler and the read-data path.
    * - ``hclk``
      - in
-     - Fabric clock for AHB-Lite, 400 MHz, asynchronous to ``clk``.
+     - Fabric clock for AHB-Lite, 400 MHz or slower, asynchronous to ``clk``.
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asynchronous at the pin.
+     - Fabric reset (AHB-Lite ``HRESETn``), active low, sampled on the rising
+       edge of ``hclk``.
    * - ``scan_en``
      - in
      - Scan shift enable. Must be 0 in functional operation.
@@ -102,8 +103,8 @@ Demand request
 * for one cycle after a fill has waited 8 cycles in the fill register behind
   demands, so that the fill goes; a fill enters the pipeline at most 10 edges
   after it is accepted;
-* for one cycle after a held early demand has waited 4 cycles to be replayed
-  (see Footprints and triggers).
+* in one cycle when the oldest ready early demand has waited four edges to
+  be replayed (see Footprints and triggers).
 
 Activate and precharge stream
 -----------------------------
@@ -141,13 +142,15 @@ Activate and precharge stream
      - 18
      - Row opened (activate only)
 
-``sch_ready`` is 0 while the core domain is in reset and while the trainer's
-queue of close events (eight entries) has fewer than three free entries; it is
-otherwise 1. A precharge of one bank or of a whole subchannel takes one
+``sch_ready`` is 0 while the core domain is in reset and in the cycle after
+any cycle in which the trainer's queue of close events (eight entries) has
+fewer than three free entries. It is otherwise 1. A precharge of one bank or of a whole subchannel takes one
 entry, and only a precharge that closes an open bank takes one.
 
 An activate of a bank that is already open replaces its row and clears its
-touched flags; nothing is trained.
+touched flags, and nothing is trained. Its burst slots stop at A+1 as for a
+precharge, while a line already picked and the waiting commands of the old
+row are still offered.
 
 Every effect of an event accepted at edge P takes place at edge P+1: the bank
 table opens or closes the bank, burst slots of a closed bank stop, commands of
@@ -401,19 +404,20 @@ A demand whose bank is closed or open on another row is held in the early
 queue (4 entries, in order of arrival), so that the demand that makes the
 scheduler open a row still counts and triggers. While the queue holds an
 entry for a bank, later demands to that bank also enter the queue, so order
-is kept.
+is kept. Such a demand is ready at once when its bank is open on its row.
 
 * An activate of bank B with row R, accepted at edge A, makes the entries for
   (B, R) ready at edge A+1 and drops the entries for B with another row.
 * Ready entries are replayed one per cycle, oldest first, as if they were
   demands arriving then, in a cycle where the demand register is empty. When
-  the oldest ready entry has waited 4 cycles, ``dmd_ready`` falls for one
-  cycle, which gives it such a cycle. Under a demand every cycle, an entry
-  made ready by an activate at edge A sees ``dmd_ready`` fall no later than
-  the cycle after edge A+7, and each later entry no later than 4 cycles
-  after the one before it has been replayed.
-* A precharge of B drops B's ready entries, which belong to the row that
-  closes. Entries that wait for another row stay, so a demand that misses the
+  the oldest ready entry has been ready for four edges, ``dmd_ready`` is 0 in
+  the cycle after the next edge, at most once in three cycles, which gives it
+  such a cycle. Under a demand every cycle, an entry made ready by an
+  activate at edge A thus sees ``dmd_ready`` 0 in the cycle after edge A+6,
+  and each later entry in the cycle after the edge that follows the replay
+  of the entry before it.
+* A precharge of B accepted at edge P drops B's ready entries that are not
+  replayed by edge P, which belong to the row that closes. Entries that wait for another row stay, so a demand that misses the
   open row still triggers once the scheduler has closed that row and opened
   its own.
 * A demand that finds the queue full is not tracked.
@@ -434,14 +438,16 @@ replacement rank (0 most recent, 3 least).
 Lookup. A trigger reads the set. On a valid entry with an equal tag whose
 confidence is at least ``CTRL.conf_min``, with ``CTRL.enable`` 1 and the table
 not being swept, the predicted lines are the pattern without the trigger
-offset, without the offsets demanded in the same bank, row and region since
-the trigger, and the burst starts if any remain and the bank is still open on
-the row at E3. A burst needs a free burst slot; without one the burst is
+offset and without the offsets demanded in the same bank, row and region by
+the edge after the trigger (later demands remove their lines from the
+running burst). The burst starts if any remain and the bank is still open on
+the row at E3, and the start is counted in ``COUNT6``. A burst needs a free burst slot; without one the burst is
 dropped and counted.
 
 Training. When a bank closes (precharge or precharge all), it is queued for
 training. Banks are trained oldest close first; banks closed by one precharge
-all are trained lowest bank first. For each touched region of the closed row
+all are trained lowest bank first. Regions of one close are trained in
+ascending order. For each touched region of the closed row
 the trainer reads the footprint ``F`` and the trigger's offset and signature,
 and updates the table with a read and a write in pattern-table cycles that no
 lookup needs:
@@ -473,7 +479,14 @@ lines still to issue. Slots are served round robin, one line per cycle, lowest
 offset first. A slot stops when its mask is empty or its bank is precharged;
 a precharge accepted at edge P stops it at edge P+1. A picked line is reserved
 a buffer slot and placed in the command register; up to two commands wait
-there. ``pf_ready`` only moves the command register.
+there. While both command entries are full, one more picked line waits for
+room, and a demand after its pick does not remove it. ``pf_ready`` only moves
+the command register.
+
+A picked line of a precharged bank that has not been reserved by edge P is
+dropped at P+1 and not counted. Every command of the bank, offered or
+waiting, that is not accepted by P+1 is withdrawn and counted in ``COUNT9``,
+and its slot becomes invalid.
 
 Collisions and order
 --------------------
@@ -493,6 +506,9 @@ Collisions and order
    * - Fill accepted before a demand to the same line
      - The demand hits if the fill made the slot valid (the fill's E2 is at
        or before the demand's E1), else misses.
+   * - Reservation of the way that holds a demand read's line
+     - At or before the read's E1 the read misses. Later it hits and returns
+       the line's data.
    * - Reservation and write invalidation of one way at one edge
      - The reservation wins: the slot becomes pending and is not poisoned,
        because its command reaches the scheduler after the write.
@@ -503,7 +519,8 @@ Collisions and order
        before its first line is picked.
    * - Demand to a line of a running burst
      - Its line is removed from the burst two edges after the demand is
-       accepted; a line picked before then is still sent.
+       accepted (edge d+2). A line picked at an earlier edge is still sent,
+       and the pick at edge d+2 leaves it out.
    * - Command waiting on ``pf_ready`` and a precharge of its bank at P
      - Accepted at or before P+1, it is served; otherwise it is withdrawn
        after P+1 and its slot becomes invalid.
@@ -567,11 +584,25 @@ together for at least four cycles of each clock with both clocks running,
 because the core's request synchronizer and acknowledge have no reset.
 
 ``hresetn`` alone resets the AHB slave and its half of the register handshake.
-The core domain keeps its configuration and counters and goes on working. An
-access in progress is abandoned. ``ahb_hreadyout`` is 1 during the reset.
-In all three revisions ``hresetn`` must not be asserted alone while ``clk`` is
-stopped. The core then still holds the abandoned request, and when ``clk``
-runs again it can serve it and answer the next access with that answer.
+The core domain keeps its configuration and counters and goes on working. The
+slave samples ``hresetn`` at each rising edge of ``hclk``, with the 1.25 ns
+input budget of the AHB inputs, so it must be released just after a rising
+edge, as AHB-Lite asks. A low pulse that no rising edge samples has no
+effect. From the first edge that samples it low, an access in progress is
+abandoned and ``ahb_hreadyout`` is 1 with ``ahb_hresp`` OKAY. An address
+phase at the first edge after the release, and at every later edge, is
+served by the rules below. The first core-register access after the reset
+raises its request no earlier than the eighth ``hclk`` edge after the last
+edge that sampled ``hresetn`` low, so it takes more wait states than usual.
+
+The reset can drop a request that the core still serves up to three ``clk``
+edges later. The eight edges let that answer pass before the next request
+rises only while ``clk`` runs at more than half of ``hclk``'s frequency. In
+all three revisions ``hresetn`` must therefore not be asserted alone while
+``clk`` is stopped, or while three ``clk`` periods are longer than six
+``hclk`` periods (``clk`` at 200 MHz or slower with ``hclk`` at 400 MHz). The core
+could otherwise answer the abandoned request after the next request is
+raised, and the next access would end with that answer.
 
 AHB-Lite registers
 ------------------

@@ -233,11 +233,15 @@ no blanket false paths. In ``func`` mode ``scan_en`` and ``test_mode`` are 0
 by case analysis, and in ``shift`` mode they are 1. There is no divided or
 generated clock.
 
-Both resets are asynchronous at the pin and pass a ``reset_sync``, which
-asserts at once and releases on the second edge of its clock. Registers use
-the synchronized reset as a synchronous reset, so every register but the
-synchronizers' own can be a scan flop. The core reset is seen in the fabric
-domain through a ``reset_sync`` on ``hclk`` followed by a ``sync_cell``.
+``rst_n`` is asynchronous at the pin and passes a ``reset_sync``, which
+asserts at once and releases on the second edge of ``clk``. ``hresetn`` is
+the AHB-Lite reset, which the fabric releases just after a rising edge of
+``hclk``. It is timed as an input of ``fabric_clk`` with the AHB budget and
+sampled at every edge, so that an address phase at the first edge after the
+release is served. Registers use both resets as synchronous resets, so every
+register but the synchronizers' own can be a scan flop. The core reset is
+seen in the fabric domain through a ``reset_sync`` on ``hclk`` followed by a
+``sync_cell``.
 
 Each scan chain holds flops of one clock domain: fifteen core chains and one
 fabric chain, stitched by location after global placement.
@@ -382,8 +386,11 @@ The argument has four parts.
 The argument holds for any pulse width above the reset flops' minimum
 pulse width, any number of pulses, any clock ratio, any delay on the
 crossings and either resolution of each synchronizer, because no decision
-of the fabric depends on the order in which two crossings arrive. It needs
-``clk`` to run. A request that is up while ``clk`` is stopped waits for it,
+of the fabric depends on the order in which two crossings arrive. The free
+clock ratio belongs to this argument about the core reset only. A fabric
+reset alone drops the request without the core's help, and its bound on
+``clk`` is given in *Fandango-PFE interface*, section Reset. The argument
+needs ``clk`` to run. A request that is up while ``clk`` is stopped waits for it,
 as it does in the first and second steppings. The core's flops without
 reset need the power-on reset to last at least four cycles of each clock
 with both clocks running, so that the request synchronizer and the answers
@@ -435,7 +442,8 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 meshes. Macro
-power pins (M4) are reached by M5 straps over each macro. M7 carries no
+power pins (M4) are reached by denser and wider M5 straps over each macro,
+because 0.12 um straps every 5.4 um dropped 35 mV at the register files. M7 carries no
 supply wire; M5 reaches M8 through via stacks where they cross.
 
 .. list-table::
@@ -447,9 +455,12 @@ supply wire; M5 reaches M8 through via stacks where they cross.
    * - M1, M2 rails
      - 0.018
      - 0.54
-   * - M5 straps
+   * - M5 straps, core
      - 0.12
-     - 10.8 (5.4 over macros)
+     - 10.8
+   * - M5 straps, over macros
+     - 0.312
+     - 2.7
    * - M6 straps
      - 0.288
      - 10.8
@@ -460,7 +471,9 @@ supply wire; M5 reaches M8 through via stacks where they cross.
      - 1.6
      - 10.8
 
-The IR budget is 2% of the supply on each rail, 14 mV at 0.70 V. We size
+The IR budget is 2% of the supply on each rail. The targets stand at SS and
+0.63 V, where 2% is 12.6 mV, and the worst rail measured 12.4 mV (VDD, run
+r10, table below), inside it. We size
 the grid for 80 mW: 37 mW in the macros at the powers the limits give (3.0
 mW per 256x128, 2.0 per 256x64, 1.0 per 256x34 and per regfile) and about 43
 mW in the cells, taken as a uniform 3.4 uA/um2, the macros' density, which

@@ -46,7 +46,7 @@ cases on the frozen RTL and none on the third revision's (runs r14 and r17).
 | Hold | no negative slack | +9.0 ps, sign-off, FF | +9.0 ps, sign-off, FF | +7.7 ps, sign-off, FF |
 | `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +19.7 ps (base with the new budget: -91.9 ps) | +10.0 ps, SS, extracted (`make eco_checks` on its database) |
 | Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL | 4; 5; 6 (`bench`, patched RTL) |
-| Transfers and prefetches per kilocycle | at least 1000 each | 1000; 1000 (`bench`) | same RTL | 1000; 1000 (`bench`, patched RTL) |
+| Transfers and prefetches per kilocycle, a peak: one command each cycle while bursts have lines, their sets have a way to take, and `pf_ready` is 1 | at least 1000 each | 1000; 1000 (`bench`) | same RTL | 1000; 1000 (`bench`, patched RTL) |
 | Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 75 added, 90 resized, 48 moved of 56,134 (`frozen`) | 46,245 synthesized; 63 added, 1 resized, 45 removed of 56,152 (`frozen`) |
 | Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged | unchanged |
 | Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) | unchanged (`frozen` outline) |
@@ -150,8 +150,8 @@ adds no check of its own for them, except where one is named:
   stands in `signoff/pending`.
 - Third revision: the fix passes the sweep (0 of 672 cases failed; the frozen RTL fails 90) and the second
   review's timed model with crossing delays. The bench cannot show review row E6 (it needs delay on a
-  crossing), and the `hresetn`-alone hazard with `clk` stopped (row E8) stays in all three revisions as an
-  interface rule.
+  crossing), and the `hresetn`-alone hazard with `clk` stopped or at half of `hclk`'s frequency or slower
+  (row E8) stays in all three revisions as an interface rule.
 - Rerouted nets, fifth attempt (run r18, `ECO2_ROUTE=defheld`, not the default): the changed nets are routed
   in an OpenROAD session read from a DEF in which every other net keeps its wiring marked FIXED
   (`eco/route_def_held.py`). On release 2.0's third revision, sign-off counted 226 nets rerouted, within the
