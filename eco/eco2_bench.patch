@@ -1,6 +1,6 @@
 --- a/tb/fandango_tb.sv
 +++ b/tb/fandango_tb.sv
-@@ -2262,6 +2262,529 @@
+@@ -2264,6 +2264,529 @@
      end
    endtask
  
@@ -530,7 +530,7 @@
    // FABRIC RESET ALONE
  
    task automatic test_fabric_reset();
-@@ -2830,7 +3353,7 @@
+@@ -2971,7 +3494,7 @@
    // Each test runs in its own process, which keeps the generated simulation code in pieces
    // that compile quickly.
    localparam int TEST_WORKLOAD = 0, TEST_CASE = 1, TEST_CORE_RESET = 2, TEST_FABRIC_RESET = 3;
@@ -539,7 +539,7 @@
  
    bit started = 1'b0;
    int test_number = TEST_UNKNOWN;
-@@ -2840,6 +3363,7 @@
+@@ -2981,6 +3504,7 @@
      if (name == "buffer" || name == "training" || name == "precharge" || name == "early" || name == "reopen")
        return TEST_CASE;
      if (name == "core_reset") return TEST_CORE_RESET;
@@ -547,7 +547,7 @@
      if (name == "fabric_reset") return TEST_FABRIC_RESET;
      if (name == "ahb") return TEST_AHB;
      if (name == "collide") return TEST_COLLIDE;
-@@ -2866,6 +3390,12 @@
+@@ -3007,6 +3531,12 @@
    end
  
    initial begin
@@ -560,7 +560,7 @@
      wait (started && test_number == TEST_FABRIC_RESET);
      test_fabric_reset();
      finish_run();
-@@ -2907,7 +3437,7 @@
+@@ -3048,7 +3578,7 @@
  
    initial begin
      #0.001;

@@ -1454,6 +1454,7 @@ module fandango_tb;
   bit           reply_error;
   int           reply_waits;
   bit           reply_abandoned;
+  int           address_phase_edge;       // hclk edge that samples the last address phase
 
   task automatic ahb_perform(input logic [11:0] address, input bit write, input logic [2:0] size,
                             input logic [31:0] write_data, input logic [1:0] trans,
@@ -1472,6 +1473,7 @@ module fandango_tb;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
+    address_phase_edge = hclk_count + 1;
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -2316,7 +2318,146 @@ module fandango_tb;
     pf_mode = PF_ON;
     wait_quiet();
     check_counters("after fabric reset");
+
+    // The release cases run in a process of their own. With them in this one, the generated
+    // code of the fork above was split from its set-up and did not compile.
+    release_cases_start = 1'b1;
+    wait (release_cases_done);
   endtask
+
+  // ACCESSES JUST AFTER A FABRIC RESET
+  // COUNT0 is read last before each pulse and differs from CTRL and COUNT3, so an access answered
+  // with the previous access's read data shows.
+
+  localparam int ACCESS_CTRL_READ = 0, ACCESS_CTRL_WRITE = 1, ACCESS_COUNT_READ = 2;
+
+  bit release_cases_start = 1'b0;
+  bit release_cases_done = 1'b0;
+  bit runt_armed = 1'b0;
+  bit runt_in_wait = 1'b0;                 // hreadyout low when the runt pulse began
+
+  task automatic test_fabric_release();
+    logic [31:0] ctrl, demands, fills;
+
+    // Accesses at the first and second edge after a release
+    ctrl = 32'h0000_0001;
+    read_counter(C_FILLS, fills);
+    read_counter(C_DEMANDS, demands);
+    if (demands == ctrl || demands == fills)
+      fail($sformatf("COUNT0 is %h, equal to CTRL %h or COUNT3 %h, so stale read data would pass", demands, ctrl, fills));
+    for (int edge_after = 1; edge_after <= 2; edge_after++) begin
+      access_after_release(ACCESS_CTRL_READ, edge_after, '0, demands, fills, ctrl);
+      access_after_release(ACCESS_CTRL_WRITE, edge_after, edge_after == 1 ? 32'h0000_0051 : 32'h0000_0030,
+                           demands, fills, ctrl);
+      access_after_release(ACCESS_COUNT_READ, edge_after, '0, demands, fills, ctrl);
+    end
+
+    // Runt hresetn pulses in wait states
+    runt_during_access(1'b1, 32'h0000_0061, demands, ctrl);
+    runt_during_access(1'b0, '0, demands, ctrl);
+  endtask
+
+  initial begin
+    wait (release_cases_start);
+    test_fabric_release();
+    release_cases_done = 1'b1;
+  end
+
+  // Low for three hclk cycles, released 0.1 ns after a rising edge as an AHB-Lite fabric does
+  task automatic fabric_pulse(output int release_edge);
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    release_edge = hclk_count;
+  endtask
+
+  task automatic access_after_release(input int kind, input int edge_after, input logic [31:0] write_value,
+                                      input logic [31:0] demands, input logic [31:0] fills,
+                                      inout logic [31:0] ctrl);
+    logic [11:0] address;
+    logic [31:0] data, expected;
+    bit error, abandoned;
+    int waits, release_edge;
+    string what;
+
+    address = ADDR_CTRL;
+    expected = ctrl;
+    what = "read of CTRL";
+    if (kind == ACCESS_CTRL_WRITE) what = $sformatf("write of %h to CTRL", write_value);
+    if (kind == ACCESS_COUNT_READ) begin
+      address = ADDR_COUNT + 12'(4 * C_FILLS);
+      expected = fills;
+      what = "read of COUNT3";
+    end
+    what = {what, $sformatf(" at hclk edge %0d after hresetn rose", edge_after)};
+
+    read_counter(C_DEMANDS, data);
+    if (data !== demands) fail($sformatf("COUNT0 is %h before a fabric reset, expected %h", data, demands));
+    fabric_pulse(release_edge);
+    if (edge_after == 2) @(negedge hclk);
+
+    ahb_access(address, kind == ACCESS_CTRL_WRITE, 3'd2, write_value, 2'b10, data, error, waits, abandoned);
+    if (address_phase_edge != release_edge + edge_after)
+      fail($sformatf("%s: address phase sampled at hclk edge %0d, hresetn rose after edge %0d", what,
+                     address_phase_edge, release_edge));
+    if (error) begin
+      fail($sformatf("%s answered ERROR after %0d wait states", what, waits));
+    end else if (kind == ACCESS_CTRL_WRITE) begin
+      ahb_read(ADDR_CTRL, data, error, waits);
+      if (error) fail({"CTRL read after the ", what, " answered ERROR"});
+      else if (data !== write_value)
+        fail($sformatf("CTRL reads %h after the %s, %h before it", data, what, ctrl));
+      if (!error) ctrl = data;
+    end else if (data !== expected) begin
+      fail($sformatf("%s gave %h after %0d wait states, expected %h", what, data, waits, expected));
+    end
+  endtask
+
+  // A low pulse on hresetn that no hclk rising edge samples leaves the access alone. CTRL is
+  // read last before the COUNT0 read, so stale read data shows there too.
+  task automatic runt_during_access(input bit write, input logic [31:0] write_value, input logic [31:0] demands,
+                                    inout logic [31:0] ctrl);
+    logic [31:0] data;
+    bit error, abandoned;
+    int waits;
+    string what;
+
+    what = "COUNT0 read";
+    if (write) what = "CTRL write";
+    runt_armed = 1'b1;
+    ahb_access(write ? ADDR_CTRL : ADDR_COUNT, write, 3'd2, write_value, 2'b10, data, error, waits, abandoned);
+    wait (!runt_armed);
+    if (!runt_in_wait) fail({"runt hresetn pulse came after the wait states of the ", what});
+    if (error) fail($sformatf("%s across a runt hresetn pulse answered ERROR after %0d wait states", what, waits));
+    else if (!write && data !== demands)
+      fail($sformatf("%s across a runt hresetn pulse gave %h after %0d wait states, expected %h", what, data, waits,
+                     demands));
+
+    ahb_read(ADDR_CTRL, data, error, waits);
+    if (write) ctrl = write_value;
+    if (error) fail({"CTRL read after a runt hresetn pulse in a ", what, " answered ERROR"});
+    else if (data !== ctrl)
+      fail($sformatf("CTRL reads %h after a runt hresetn pulse in a %s, expected %h", data, what, ctrl));
+    if (!error) ctrl = data;
+  endtask
+
+  // The runt pulse runs in a process of its own rather than in a fork beside the access, which
+  // keeps forks out of the long test processes. It is low 0.4 to 0.9 ns after a rising edge,
+  // clear of the falling edge where the master looks at hresetn.
+  initial forever begin
+    wait (runt_armed);
+    repeat (2) @(negedge hclk);
+    @(posedge hclk);
+    #0.4;
+    runt_in_wait = !ahb_hreadyout;
+    hresetn = 1'b0;
+    #0.5;
+    hresetn = 1'b1;
+    runt_armed = 1'b0;
+  end
 
   // AHB-LITE REGISTERS
 
