@@ -51,6 +51,12 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# The AHB-Lite reset is sampled at hclk edges like the bus, with the AHB inputs' budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
