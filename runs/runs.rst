@@ -249,3 +249,33 @@ the placed standard cells counted by the flow's threshold-flavour report.
      - 23,575
      - 56,152
      - r18_eco2_def_held_route
+   * - r19
+     - GDS, release 2.1 after the AHB slave's reset change, first stepping from an empty build folder, full sign-off PASS (second run, after the hresetn port entry)
+     - +4.7
+     - 0
+     - +7.4
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,360
+     - 56,247
+     - r19_release
+   * - r19 ECO
+     - GDS, release 2.1, second stepping, full sign-off (OPEN on the rerouted-net goal)
+     - +18.3
+     - 0
+     - +7.4
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,376
+     - 56,334
+     - r19_release
+   * - r19 ECO2
+     - GDS, release 2.1, third revision, full sign-off (OPEN on the rerouted-net goal)
+     - +15.6
+     - 0
+     - +7.5
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 23,378
+     - 56,348
+     - r19_release

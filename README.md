@@ -15,17 +15,26 @@ database, with the same RTL, netlist function and clock tree. The third revision
 short core-reset erratum of both steppings by a functional ECO on the second stepping's routed database, with
 the same pins, budgets and clock tree (`eco/README.md`, *Fandango-PFE interface*, section Reset).
 
-![Second stepping, run r10: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
+![Second stepping, run r19: the macro row along the north edge, cells in the south band; moved dmd_ pins in green and fill_ pins in purple on the south edge (drawn by eco/picture_pins.py from the run's 6_final.boxes and pin report)](runs/layout.png)
 
-**Status: release 2.0 (run r17) built the three revisions from an empty build folder on this machine.** The
-first stepping ends `SIGNOFF PASS fandango` (28 checks passed, the rest not applicable). The second and third
-end `SIGNOFF OPEN` (28 passed each), with `record` compared on all three and every own script passing. The one
-open item of both ECO revisions is the goal of at most 1,000 rerouted nets: their route routes the whole
-design again, and four attempts at routing only the changed nets (run r12) did not sign off, so the goal
-stands in `signoff/pending`. A fifth attempt, which routes the changed nets in a session read from a DEF with
-every other net held, met the goal but missed sign-off by one routing marker (run r18, Open items). A rebuild of release 1.1 on another machine of the same
-kind gave another layout from the route stage on (run r11), so the releases are known to repeat on this
-machine only. What sign-off leaves out and what is open are listed below.
+**Status: release 2.1 (run r19) laid out the three revisions again from an empty build folder on this machine,
+after the AHB slave's reset change (see below).** The first stepping ends `SIGNOFF PASS fandango` (28 checks
+passed, the rest not applicable). The second and third end `SIGNOFF OPEN` (28 passed each), and every own
+script passed. The one open item of both ECO revisions is the goal of at most 1,000 rerouted nets: their route
+routes the whole design again, and four attempts at routing only the changed nets (run r12) did not sign off,
+so the goal stands in `signoff/pending`. A fifth attempt, which routes the changed nets in a session read from a
+DEF with every other net held, met the goal but missed sign-off by one routing marker (run r18, Open items). A
+rebuild of release 1.1 on another machine of the same kind gave another layout from the route stage on (run
+r11), so the releases are known to repeat on this machine only. What sign-off leaves out and what is open are
+listed below.
+
+### AHB slave after a fabric reset
+
+Up to release 2.0, the AHB slave left the address phases at the first two `hclk` edges after `hresetn` rose
+undecoded and answered them OKAY at once with the previous access's data, so a `CTRL` write there was lost.
+From release 2.1 all three revisions sample `hresetn` at every `hclk` edge and serve an address phase at the
+first edge after the release. The first core-register access after a fabric reset takes more wait states, and
+`hresetn` alone needs `clk` above half of `hclk`'s frequency (*Fandango-PFE interface*, section Reset).
 
 ### Core-reset erratum
 
@@ -36,46 +45,52 @@ four `hclk` cycles. The third revision answers every
 request with an acknowledge or a refusal and never refuses one it has acknowledged, so for any pulse width a
 write answered ERROR leaves `CTRL` unchanged (*Fandango-PFE interface*, section Reset; *Fandango-PFE
 specification*, section Register handshake across a core reset). The bench's core reset sweep fails 90 of 672
-cases on the frozen RTL and none on the third revision's (runs r14 and r17).
+cases on the frozen RTL and none on the third revision's (runs r14 and r19).
 
 ## Targets and results
 
 | Target | Limit | First stepping (`fandango`) | Second stepping (`fandango_eco`) | Third revision (`fandango_eco2`) |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +13.2 ps, sign-off, SS | +11.5 ps, sign-off, SS | +10.5 ps, sign-off, SS |
-| Hold | no negative slack | +9.0 ps, sign-off, FF | +9.0 ps, sign-off, FF | +7.7 ps, sign-off, FF |
-| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.1 ps, SS, extracted (`make eco` interface report on the base) | +19.7 ps (base with the new budget: -91.9 ps) | +10.0 ps, SS, extracted (`make eco_checks` on its database) |
+| Core clock, setup | 900 MHz (1.111 ns), no negative slack | +4.7 ps, sign-off, SS | +18.3 ps, sign-off, SS | +15.6 ps, sign-off, SS |
+| Hold | no negative slack | +7.4 ps, sign-off, FF | +7.4 ps, sign-off, FF | +7.5 ps, sign-off, FF |
+| `dmd_` inputs, setup | 445 ps outside (first), 610 ps (second) | +73.9 ps, SS, extracted (`make eco` interface report on the base) | +20.9 ps (base with the new budget: -91.1 ps) | +19.8 ps, SS, extracted (`make eco_checks` on its database) |
 | Latency, hit/miss; hit data; trigger to first prefetch | at most 4; 5; 6 cycles | 4; 5; 6 (`bench`) | same RTL | 4; 5; 6 (`bench`, patched RTL) |
 | Transfers and prefetches per kilocycle, a peak: one command each cycle while bursts have lines, their sets have a way to take, and `pf_ready` is 1 | at least 1000 each | 1000; 1000 (`bench`) | same RTL | 1000; 1000 (`bench`, patched RTL) |
-| Size | 48,000 planned, 72,000 allowed synthesized | 46,263 synthesized; 56,059 cells placed without fill and taps | 75 added, 90 resized, 48 moved of 56,134 (`frozen`) | 46,245 synthesized; 63 added, 1 resized, 45 removed of 56,152 (`frozen`) |
+| Size | 48,000 planned, 72,000 allowed synthesized | 46,339 synthesized; 56,247 cells placed without fill and taps | 87 added, 112 resized, 57 moved of 56,334 (`frozen`) | 46,492 synthesized (reference netlist); 58 added, 44 removed of 56,348 (`frozen`) |
 | Macros | 17, 15,497 um2 | 17, 15,497 um2 (`macros`) | unchanged | unchanged |
 | Die | 42,630 to 42,716 um2 | 42,673 um2, 292.14 x 146.07 um | unchanged (`frozen` outline) | unchanged (`frozen` outline) |
-| Starting utilization | 52% | 51.2% (floorplan check: 5,702 um2 of synthesized cells and 15,497 um2 of macros on 41,420 um2); 54.5% placed | unchanged | 51.2% (floorplan check: 5,706 um2 of synthesized cells) |
-| SLVT share | at most 25% of instances | 2.05% | 2.24% | 2.24% |
-| Core insertion delay | at most 350 ps | 254.0 ps, SS, extracted | 250.4 ps | 250.9 ps |
-| Core skew | at most 80 ps | 50.3 ps, SS, extracted | 46.8 ps | 47.0 ps |
+| Starting utilization | 52% | 51.2% (floorplan check: 5,701 um2 of synthesized cells and 15,497 um2 of macros on 41,420 um2); 54.5% placed | unchanged | 51.2% (floorplan check: 5,720 um2 of synthesized cells) |
+| SLVT share | at most 25% of instances | 2.53% | 2.78% | 2.78% |
+| Core insertion delay | at most 350 ps | 241.1 ps, SS, extracted | 242.7 ps | 242.2 ps |
+| Core skew | at most 80 ps | 51.3 ps, SS, extracted | 55.5 ps | 54.8 ps |
 | Clocks (port-register skew, clock slew) | sign-off's bars | pass | pass; clock tree unchanged (`frozen`) | pass; no clock cell added, resized or moved (`frozen`) |
-| Changed instances | at most 4% | n/a | 0.38% (`goals`) | 0.19% (`goals`) |
-| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 32,621 (`frozen`), open; held route on r10's base (r12): 852, not signed off | 31,515 (`frozen`), open |
+| Changed instances | at most 4% | n/a | 0.45% (`goals`) | 0.18% (`goals`) |
+| Rerouted nets | at most 1,000 (goal, derived in `eco/README.md`) | n/a | 31,845 (`frozen`), open; held route on r10's base (r12): 852, not signed off | 31,205 (`frozen`), open |
 | Routing overflow; router violations | 0; 0 | 0; 0 | 0; 0 | 0; 0 |
-| DRC | no class beyond a stock block's | pass, 90 of 450 windows (r08: 1 marker of V1.S.2) | pass, 90 of 450 windows (r08: the same marker) | pass, 90 of 450 windows |
-| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.77% (12.4 mV), VSS 1.65% (11.5 mV); 100.93 mW | pass; VDD 1.77% (12.4 mV); 100.99 mW | pass; VDD 1.77% (12.4 mV); 101.00 mW |
+| DRC | no class beyond a stock block's | pass, 90 of 450 windows | pass, 90 of 450 windows | pass, 90 of 450 windows |
+| LVS, static IR drop (2% per rail), power | pass; pass; sign-off's bar | pass; VDD 1.78% (12.5 mV), VSS 1.47% (10.3 mV); 100.78 mW | pass; VDD 1.78% (12.5 mV); 100.84 mW | pass; VDD 1.78% (12.5 mV); 100.85 mW |
 | Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7% and 97.8%; 30 of 30 and 20 of 20 | same RTL and bench | 98.7% and 97.8%; 100% and 100% (patched RTL and bench) |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | pass, against the frozen RTL | pass, against the patched RTL and its netlist; crossings with the new synchronizer |
-| Scan shift through all 16 chains | every chain | pass | pass | pass (chains 0 and 15 now 555 and 53 flops) |
+| Scan shift through all 16 chains | every chain | pass | pass | pass (chains 0 and 15 now 555 and 61 flops) |
 
-Of the 100.93 mW, 13.1 mW are standard cells (clock network 4.8, sequential 5.6, combinational 2.8) and 87.8 mW
+Of the 100.78 mW, 13.0 mW are standard cells (clock network 4.7, sequential 5.6, combinational 2.7) and 87.8 mW
 the macros: their own Liberty power on the workload (about 50.8 mW) and the limits' 37.0 mW, which sign-off
 adds for each instance, so the drop counts the macros above the power grid's sizing (*Fandango-PFE
 specification*, section Power grid).
 
-Every figure of the three revisions is from run r17 (release 2.0), built from an empty build folder at commit
-37b5d8d, and equals the figure of the run that `runs/signoff.csv` records for it (r10 for the first stepping,
-the development run before r15 for the second, r16 for the third); coverage and mutants are from the same
-run's `coverage` and `mutants` checks. The first stepping's figures have not changed since r10 (release 1.1).
-Earlier runs are in the runs table (`runs/runs.rst`).
+Every figure of the three revisions is from run r19 (release 2.1), laid out from an empty build folder with the
+AHB slave's reset change; `runs/signoff.csv` holds r19's figures, written by `--record`. Coverage and mutants are
+from the same run's `coverage` and `mutants` checks. Earlier runs are in the runs table (`runs/runs.rst`).
 
 ## Releases
+
+Release 2.1 is commit 491ab36 (tag v2.1), and its run is r19 (`runs/r19_release.rst`). From an empty build
+folder on this machine, `make final NUM_THREADS=8` built the first stepping at fe1d24e (the RTL change), and
+`make signoff NUM_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` at 500c4c9 found it up to date and built
+and checked the rest in 3 h, ending `signoff: 22 passed, 1 failed`. The failed step is the first stepping's
+sign-off, on the missing port entry of `hresetn`. Commit 491ab36 added it before the other two sign-offs of the
+run, and the first stepping's sign-off, run again on the same database, ended `SIGNOFF PASS`. The second and
+third revisions end `SIGNOFF OPEN` on the rerouted-net goal.
 
 Release 2.0 is commit 37b5d8d (tag v2.0), and its run is r17 (`runs/r17_release.rst`). `make signoff
 NUM_THREADS=8 SIGNOFF_CORES=8` ran in a checkout with an empty build folder on this machine (AMD EPYC, family
@@ -157,12 +172,13 @@ adds no check of its own for them, except where one is named:
   (`eco/route_def_held.py`). On release 2.0's third revision, sign-off counted 226 nets rerouted, within the
   goal of 1,000, and 699 of the 702 clock nets kept their wires. It failed `routing` on one M6 spacing marker
   between a rerouted clock leaf and a held clock net, which the router's own checker did not report. The cause
-  is not diagnosed yet, so release 2.0 and the second stepping keep the whole-design route, and the goal stays
+  is not diagnosed yet, so the releases keep the whole-design route, and the goal stays
   in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 88b3f59, the last change under `rtl/`. The
+The RTL was frozen at commit 88b3f59. Commit fe1d24e changed the AHB slave's reset after freeze, for a failing
+test (run r19), and is the last change under `rtl/`. The
 outline fixed at freeze is a core of 287.82 by 143.91 um (533 rows by 5,330
 sites, 2:1 die), sized from the measured synthesis area at 52% utilization
 (*Fandango-PFE specification*, section Sizes). After freeze, an RTL change
@@ -170,8 +186,8 @@ needs a reason from a report, a review row or a failing test.
 
 ## Netlist freeze
 
-The first stepping's netlist is frozen at commit 01c9b1b, the last change to the flow's scripts and settings
-ahead of routing (`flow/`, `constraints/`). Commit 2932fee added the via-1 stage after the repair stage, which
+The first stepping's netlist is frozen at commit fe1d24e (the AHB slave's reset change, release 2.1); the flow's
+scripts and settings ahead of routing (`flow/`) last changed at commit 01c9b1b. Commit 2932fee added the via-1 stage after the repair stage, which
 changes wires only. The synthesized netlist and routed database rebuild exactly from the committed files at
 8 threads (r10 reproduced r08's reports up to the repair stage byte for byte). The second stepping starts from
 that routed database, and its own sign-off proves its netlist equal to the frozen RTL (`equiv`, `rtl`) and holds

@@ -240,7 +240,7 @@ Every step writes a database under `ECO2_BUILD` (default `build/fandango_eco2/`)
 step is redone only when the content of its inputs changes, and results repeat exactly only at the same thread
 count. The layout runs at `ECO2_THREADS` (default 4), pinned apart from `NUM_THREADS`, because the detailed
 router's result follows the thread count and the figures in `runs/signoff.csv` come from a run at four
-threads (r16); `make signoff` passes `NUM_THREADS=8` to the other revisions only. The logic step reads the reference netlist, so a revised RTL patch redoes the layout from the
+threads (r19); `make signoff` passes `NUM_THREADS=8` to the other revisions only. The logic step reads the reference netlist, so a revised RTL patch redoes the layout from the
 first step on which its synthesis has any effect.
 
 | Step | Output | What it does |
