@@ -420,7 +420,7 @@ is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
    * - ``fill_`` in and out
      - 500 ps
      - 576 ps
-   * - ``ahb_`` in and out
+   * - ``ahb_`` in and out, ``hresetn``
      - 1,250 ps
      - 1,175 ps
    * - ``dmd_`` in, second stepping
@@ -473,7 +473,7 @@ supply wire; M5 reaches M8 through via stacks where they cross.
 
 The IR budget is 2% of the supply on each rail. The targets stand at SS and
 0.63 V, where 2% is 12.6 mV, and the worst rail measured 12.4 mV (VDD, run
-r10, table below), inside it. We size
+r10, table below) and 12.5 mV in release 2.1 (run r19), inside it. We size
 the grid for 80 mW: 37 mW in the macros at the powers the limits give (3.0
 mW per 256x128, 2.0 per 256x64, 1.0 per 256x34 and per regfile) and about 43
 mW in the cells, taken as a uniform 3.4 uA/um2, the macros' density, which
