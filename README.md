@@ -30,11 +30,10 @@ listed below.
 
 ### AHB slave after a fabric reset
 
-Up to release 2.0, the AHB slave left the address phases at the first two `hclk` edges after `hresetn` rose
-undecoded and answered them OKAY at once with the previous access's data, so a `CTRL` write there was lost.
-From release 2.1 all three revisions sample `hresetn` at every `hclk` edge and serve an address phase at the
-first edge after the release. The first core-register access after a fabric reset takes more wait states, and
-`hresetn` alone needs `clk` above half of `hclk`'s frequency (*Fandango-PFE interface*, section Reset).
+All three revisions sample `hresetn` at every `hclk` edge and serve an address phase at the first edge after
+its release. The first core-register access after a fabric reset takes more wait states, and `hresetn` alone
+needs `clk` above half of `hclk`'s frequency (*Fandango-PFE interface*, section Reset). Releases before 2.1
+left the first two edges' accesses unperformed (run r19).
 
 ### Core-reset erratum
 
