@@ -599,8 +599,8 @@ The reset can drop a request that the core still serves up to three ``clk``
 edges later. The eight edges let that answer pass before the next request
 rises only while ``clk`` runs at more than half of ``hclk``'s frequency. In
 all three revisions ``hresetn`` must therefore not be asserted alone while
-``clk`` is stopped, or while three ``clk`` periods are longer than six
-``hclk`` periods (``clk`` at 200 MHz or slower with ``hclk`` at 400 MHz). The core
+``clk`` is stopped, or while three ``clk`` periods are six ``hclk`` periods
+or longer (``clk`` at 200 MHz or slower with ``hclk`` at 400 MHz). The core
 could otherwise answer the abandoned request after the next request is
 raised, and the next access would end with that answer.
 

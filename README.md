@@ -32,8 +32,7 @@ listed below.
 
 All three revisions sample `hresetn` at every `hclk` edge and serve an address phase at the first edge after
 its release. The first core-register access after a fabric reset takes more wait states, and `hresetn` alone
-needs `clk` above half of `hclk`'s frequency (*Fandango-PFE interface*, section Reset). Releases before 2.1
-left the first two edges' accesses unperformed (run r19).
+needs `clk` above half of `hclk`'s frequency (*Fandango-PFE interface*, section Reset).
 
 ### Core-reset erratum
 

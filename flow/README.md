@@ -80,7 +80,7 @@ Pins of one track's width there left the detailed router no path to 15 of the 12
 M7 carries no supply wire. M5 reaches M8 by via stacks where they cross, so M7 holds only the small landing
 pads of those stacks. The macros' M4 supply pins are reached by the M5 straps over each macro.
 
-We size the grid for a drop of 2% of 0.70 V (14 mV) on each rail at 80 mW, taken as a uniform 3.4 uA/um2
+We size the grid for a drop of 2% of 0.63 V (12.6 mV) on each rail at 80 mW, taken as a uniform 3.4 uA/um2
 (the macros' density, 37 mW on 15,497 um2, which is above the cells'). Sheet resistances are the platform's RC
 values at minimum width, and each via cut is taken at the platform's value (11.8 ohm for V4 and V5, 8.2 ohm
 for V6 and V7, 6.3 ohm for V8).
@@ -93,7 +93,7 @@ for V6 and V7, 6.3 ohm for V8).
 | stacks from M5 to M8 | 0.40 mA a stack, three cuts a layer | 3.7 |
 | M8 mesh | 1.2 ohm/um, fed every 10.8 um | 0.6 |
 | M8 to M9 vias | 28 cuts a crossing | 0.1 |
-| total | | 7.7 (1.1%) |
+| total | | 7.7 (1.2% of 0.63 V) |
 
 The M9 straps are the block pins, so the feed is taken as ideal there. The via stacks from M5 to M8 are the
 largest term and the first to widen if the budget tightens.
