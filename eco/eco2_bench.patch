@@ -1,6 +1,6 @@
 --- a/tb/fandango_tb.sv
 +++ b/tb/fandango_tb.sv
-@@ -2264,6 +2264,529 @@
+@@ -2285,6 +2285,529 @@
      end
    endtask
  
@@ -530,7 +530,7 @@
    // FABRIC RESET ALONE
  
    task automatic test_fabric_reset();
-@@ -2971,7 +3494,7 @@
+@@ -3032,7 +3555,7 @@
    // Each test runs in its own process, which keeps the generated simulation code in pieces
    // that compile quickly.
    localparam int TEST_WORKLOAD = 0, TEST_CASE = 1, TEST_CORE_RESET = 2, TEST_FABRIC_RESET = 3;
@@ -539,7 +539,7 @@
  
    bit started = 1'b0;
    int test_number = TEST_UNKNOWN;
-@@ -2981,6 +3504,7 @@
+@@ -3042,6 +3565,7 @@
      if (name == "buffer" || name == "training" || name == "precharge" || name == "early" || name == "reopen")
        return TEST_CASE;
      if (name == "core_reset") return TEST_CORE_RESET;
@@ -547,7 +547,7 @@
      if (name == "fabric_reset") return TEST_FABRIC_RESET;
      if (name == "ahb") return TEST_AHB;
      if (name == "collide") return TEST_COLLIDE;
-@@ -3007,6 +3531,12 @@
+@@ -3068,6 +3592,12 @@
    end
  
    initial begin
@@ -560,7 +560,7 @@
      wait (started && test_number == TEST_FABRIC_RESET);
      test_fabric_reset();
      finish_run();
-@@ -3048,7 +3578,7 @@
+@@ -3109,7 +3639,7 @@
  
    initial begin
      #0.001;

@@ -502,6 +502,7 @@ module fandango_tb;
   int  count_high [COUNTERS];
   bit  count_known [COUNTERS];
   int  reset_release_edge = -1000;
+  int  queue_exact_until = -1000;          // last edge at which the close queue's count is exact
   int  hits_seen = 0;
   int  misses_seen = 0;
   int  withdrawals_seen = 0;
@@ -933,6 +934,26 @@ module fandango_tb;
       fail($sformatf("fill accepted at %0d still waits", fill_waiting_since));
     if (!sch_ready && !settling && closes_pending(x) < CLOSE_QUEUE - 2)
       fail($sformatf("sch_ready low with at most %0d close events queued for training", closes_pending(x)));
+    if (x <= queue_exact_until && !settling) check_ready_exact(x);
+  endtask
+
+  // While training waits for the sweep, no entry leaves the close queue, so it holds every
+  // close since the reset. A close accepted at edge P is queued from edge P+1, and sch_ready
+  // is 0 in the cycle after a cycle with fewer than three free entries: the value sampled at
+  // edge x follows the closes accepted up to edge x-3.
+  task automatic check_ready_exact(input int x);
+    int queued = 0;
+    bit expected;
+    if (close_count > CLOSE_QUEUE) begin
+      fail($sformatf("%0d close events in the sweep, more than the bench counts exactly", close_count));
+      return;
+    end
+    for (int i = 0; i < close_count; i++)
+      if (close_events[i] <= x - 3) queued++;
+    expected = queued < CLOSE_QUEUE - 2;
+    if (sch_ready !== expected)
+      fail($sformatf("sch_ready %b at edge %0d, expected %b with %0d close events queued in the sweep",
+                     sch_ready, x, expected, queued));
   endtask
 
   // Close events whose training may still be queued: recent ones, and every one near
@@ -2634,6 +2655,45 @@ module fandango_tb;
     if (pipeline_error[4] || pipeline_data[4] !== 32'h4650_4501) fail("pipelined ID read after the counters");
   endtask
 
+  // CLOSE QUEUE IN THE SWEEP
+  // Training waits for the 256-cycle sweep after rst_n, so the bench knows the close queue's
+  // count exactly until then. Five entries leave three free and sch_ready stays 1; the sixth
+  // lowers it, and it stays 0 until training frees entries after the sweep. A precharge of a
+  // closed bank takes no entry, and a precharge all takes one for all the banks it closes.
+  task automatic close_queue_in_sweep();
+    int sixth, held;
+    if (close_count != 0 || cycle > reset_release_edge + 60)
+      fail("the close queue test does not start just after a reset");
+    // The exact count holds up to 250 edges after the release, before the sweep can end.
+    queue_exact_until = reset_release_edge + 250;
+    for (int b = 16; b < 21; b++) activate(1'b0, 5'(b), 18'h2000 + 18'(b));
+    activate(1'b1, 5'd16, 18'h3016);
+    activate(1'b1, 5'd17, 18'h3017);
+    precharge(1'b0, 5'd16);
+    precharge(1'b0, 5'd17);
+    precharge(1'b0, 5'd18);
+    precharge(1'b0, 5'd16);
+    precharge_all(1'b1);
+    precharge(1'b0, 5'd19);
+    if (close_count != 5) fail($sformatf("%0d closes took an entry, expected 5", close_count));
+    wait_cycles(16);
+    sixth = push_event(2'd1, line_address(1'b0, 5'd20, 18'd0, 7'd0), cycle + 1);
+    wait_event(sixth);
+    // sch_ready is still 1 at the two edges after the sixth close. An activate offered from
+    // the third on, with six entries queued, waits for the sweep to end.
+    wait_cycles(2);
+    held = push_event(2'd0, line_address(1'b0, 5'd21, 18'h2021, 7'd0), cycle + 1);
+    wait_until(queue_exact_until);
+    if (event_accepted[held % RING] >= 0)
+      fail($sformatf("activate accepted at edge %0d with six close events queued in the sweep",
+                     event_accepted[held % RING]));
+    queue_exact_until = -1000;
+    wait_event(held);
+    if (event_accepted[held % RING] <= reset_release_edge + 256)
+      fail("activate accepted before the sweep ended");
+    wait_quiet();
+  endtask
+
   // SAME-EDGE COLLISIONS
 
   task automatic trigger_at(input logic [30:0] address, input logic [9:0] id, input int due);
@@ -2772,6 +2832,7 @@ module fandango_tb;
     logic [7:0] target;
     int latency, t, first, start, count;
 
+    close_queue_in_sweep();
     wait_sweep();
     activate(1'b0, 5'd0, 18'h40);
     activate(1'b0, 5'd1, 18'h41);
